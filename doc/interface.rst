@@ -1,0 +1,250 @@
+=============================
+Fleurance-MSD interface
+=============================
+
+1. Ports
+========
+
+The ports are listed by edge in the following table. Widths are in bits.
+Every port is timed against its clock as the budget column gives, as a
+share of the clock period counted from the mean clock arrival at the
+block's registers. Every port is modelled with a sky130_fd_sc_hd__buf_4
+driver and a 10 fF load.
+
+====== ================================================ ===== ============== ========= ===========================
+edge   port                                             dir   width          clock     budget
+====== ================================================ ===== ============== ========= ===========================
+west   ``clk_core``, ``rst_core_n``                     in    1 each         none      clock pin at mid-edge
+west   ``smp_valid``, ``smp_channel``, ``smp_i``,       in    1, 3, 12, 12   clk_core  65% input (7.222 ns)
+       ``smp_q``
+west   ``frq_valid``, ``frq_channel``, ``frq_word``     out   1, 3, 18       clk_core  65% output (7.222 ns)
+east   ``clk_fs``, ``rst_fs_n``                         in    1 each         none
+east   ``fs_valid``, ``fs_channel``, ``fs_soft``        out   1, 3, 8        clk_fs    45% output (9.0 ns)
+east   ``fs_ready``                                     in    1              clk_fs    45% input (9.0 ns)
+south  ``clk_cfg``, ``rst_cfg_n``                       in    1 each         none
+south  ``cfg_req``, ``cfg_write``, ``cfg_addr``,        in    1, 1, 8, 32    clk_cfg   50% input (20.0 ns)
+       ``cfg_wdata``
+south  ``cfg_ack``, ``cfg_rdata``                       out   1, 32          clk_cfg   50% output (20.0 ns)
+south  ``scan_clk``, ``scan_mode``, ``scan_en``,        in    1, 1, 1, 8     scan_clk  50% in shift (20.0 ns)
+       ``scan_in``
+south  ``scan_out``                                     out   8              scan_clk  50% in shift (20.0 ns)
+====== ================================================ ===== ============== ========= ===========================
+
+``scan_mode`` and ``scan_en`` are held at 0 in functional use. The resets
+are active low.
+
+2. Sample input
+===============
+
+A sample is transferred in every clk_core cycle in which ``smp_valid`` is
+1. There is no ready signal, so the block takes one sample in every cycle
+(full load). ``smp_i`` and ``smp_q`` are two's complement. Samples of one
+channel are taken in the order in which they arrive. A sample is dropped
+when its channel is disabled, when clk_core's logic is in reset, and when
+its channel's ring is full (section 7).
+
+The accepted rates depend on ``LANES``, as shown in the following table. A
+channel's symbol period must be 4.000 samples or more in the clk_core
+timebase.
+
+====== =============================== ===============================
+LANES  sustained symbol rate, all      samples per cycle, all channels
+       channels together
+====== =============================== ===============================
+8      22.5 Msym/s                     1
+4      11.25 Msym/s                    1/2
+====== =============================== ===============================
+
+Above these rates the history banks fill and symbols are dropped by the
+rule of section 7.
+
+3. Frequency word output
+========================
+
+For every symbol of an enabled channel the block drives ``frq_valid`` high
+for one clk_core cycle with ``frq_channel`` and ``frq_word``, the channel's
+new frequency correction (two's complement, 2^-18 cycles per sample), which
+the channelizer adds to its NCO frequency. The word leaves at most 18
+cycles after the symbol's last sample arrived at ``smp_*`` (the last input
+sample that the symbol's interpolation uses). There is no back pressure.
+
+4. Soft-decision output
+=======================
+
+A soft decision is transferred on a rising edge of clk_fs at which
+``fs_valid`` and ``fs_ready`` are both 1. While ``fs_valid`` is 1 and
+``fs_ready`` is 0, ``fs_channel`` and ``fs_soft`` hold. ``fs_soft`` is two's
+complement. A value of 0 or more decides the symbol +1 and a negative value
+decides -1. Decisions of one channel leave in symbol order. Channels are
+interleaved in round-robin order among those with decisions waiting. The
+first decision of a channel after its enable is that of its first symbol;
+the last two symbols before a disable are not decided.
+
+5. Register port
+================
+
+5.1 Handshake
+-------------
+
+The register port is a four-phase handshake on clk_cfg. The host raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable. The
+block raises ``cfg_ack`` when the access is done, with ``cfg_rdata`` valid
+on a read. The host then drops ``cfg_req``, and the block drops
+``cfg_ack``. The host keeps the request fields stable until ``cfg_ack``
+rises and starts no new request until ``cfg_ack`` has fallen. A write
+takes effect in clk_core before ``cfg_ack`` rises. ``cfg_rdata`` is 0
+outside a read's acknowledge.
+
+5.2 Register map
+----------------
+
+Addresses are word addresses. The registers are listed in the following
+table. Registers have no read side effects.
+
+======== ================ ====== ============ =========================================
+address  name             access reset        fields
+======== ================ ====== ============ =========================================
+0x00     CAPABILITY       RO     0x0000_01L8  [3:0] lanes (L = 4 or 8), [7:4] channels (8),
+                                              [15:8] revision (1)
+0x01     CHANNEL_ENABLE   RW     0x0000_00FF  [7:0] channel enable, one bit per channel
+0x02     STATUS           W1C    0x0000_0000  [7:0] ring overflow, [15:8] history
+                                              overflow, [23:16] output overflow,
+                                              [24] illegal access; one bit per channel
+0x03     LOOP_GAIN        RW     0x0000_0826  [3:0] KF, [7:4] KP, [11:8] KI (shifts)
+0x10-1F  COEF0 to COEF15  RW     table below  [15:0] real, [31:16] imaginary part of
+                                              w[j][n], index 4j + n
+0x20-27  FREQ_WORD0 to 7  RO     0            [17:0] the channel's frequency word,
+                                              sign-extended to 32 bits
+======== ================ ====== ============ =========================================
+
+Fields not listed read as 0 and ignore writes. The coefficient reset
+values are the reference waveforms of the transmitter model of section 9,
+``round(30000*exp(j*phi))``, in the following table.
+
+===== ============ ============ ============ ============
+j     n = 0        n = 1        n = 2        n = 3
+===== ============ ============ ============ ============
+0     0x0000_7530  0xC2C5_63EB  0x9796_3534  0x8B2C_F6CE
+1     0x0000_7530  0x1BEA_71D0  0x560E_4F8C  0x7527_02E0
+2     0x0000_7530  0xE416_71D0  0xA9F2_4F8C  0x8AD9_02E0
+3     0x0000_7530  0x3D3B_63EB  0x686A_3534  0x74D4_F6CE
+===== ============ ============ ============ ============
+
+5.3 Access rules
+----------------
+
+A read of an address that is not in the map returns 0. A write to such an
+address, to a read-only register, or to a coefficient register while any
+channel is enabled, is ignored and sets the illegal-access flag. Every
+access is acknowledged.
+
+Writing 1 to a STATUS bit clears it. When an event and a clearing write
+meet in one cycle the event wins and the bit stays set.
+
+Writing CHANNEL_ENABLE with a bit that was 0 now 1 clears that channel's
+state and drops all of its work that is still inside the block, so the
+channel starts clean: its first symbol is counted from the first sample
+taken after the write. Soft decisions of the earlier session that have
+already reached the output FIFO are delivered ahead of the new session's.
+Clearing a bit stops the channel taking samples. Its work inside the block
+runs to the end and its decisions are delivered.
+
+6. Meeting requests
+===================
+
+Where two requests can meet on one register or resource, the outcome is
+given in the following table.
+
+======================================================= =======================================================
+case                                                    outcome
+======================================================= =======================================================
+event and write-one-to-clear on one STATUS bit          the event wins, the bit stays set
+sample of channel c and the write that enables c        a sample that reaches the west input register before
+                                                        the clear is dropped; one after it is the new
+                                                        session's first. The clear is done before cfg_ack
+                                                        rises
+write that disables c and a sample of c                 the same rule: the sample is taken only if it
+                                                        reaches the west input register before the write
+coefficient write and a symbol still draining after     which coefficients the draining symbol uses is free
+a disable
+read of FREQ_WORD and a new word of that channel        either the old or the new word is returned (free)
+read of STATUS and an event                             either value is returned; the event is never lost
+sample write and interpolator read of one channel       a sample is counted in the backlog from the cycle
+                                                        after its write
+decision write and FIFO transfer of one channel         a decision is readable from the cycle after its write
+two register requests                                   cannot meet: the handshake is serial
+======================================================= =======================================================
+
+7. Overflow
+===========
+
+Each overflow drops data and sets a sticky flag per channel in STATUS. The
+rules are given in the following table. No stored word that is still
+needed is ever written over.
+
+==================== ============================================= =========================================
+store                full when                                     outcome
+==================== ============================================= =========================================
+sample ring (64)     the channel's backlog is 64 samples           the new sample is dropped, ring overflow
+history (8 symbols)  eight symbols await the channel's windows     the new symbol is dropped whole, history
+                                                                   overflow; tracking still uses it
+soft ring (128)      128 decisions await the FIFO                  the new decision is dropped, output
+                                                                   overflow
+==================== ============================================= =========================================
+
+8. Resets
+=========
+
+Each reset is held low for at least 4 cycles of every clock. The effects
+of each reset asserted alone are given in the following table, with
+latencies in cycles of the receiving clock.
+
+============== ==================================== ==============================================================
+reset          own domain                           other domains
+============== ==================================== ==============================================================
+``rst_core_n`` all processing state, registers and  ``fs_valid`` low within 3 clk_fs cycles and the FIFO emptied;
+               pointers cleared, samples dropped    ``cfg_ack`` stays low for a request until the core is out of
+                                                    reset
+``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles;
+               ``fs_valid`` low                     decisions made meanwhile stay in the soft-decision rings
+``rst_cfg_n``  handshake idle, ``cfg_ack`` low      the clk_core side of the handshake idle within 3 clk_core
+                                                    cycles; a write not yet acknowledged is done whole or not
+                                                    at all
+============== ==================================== ==============================================================
+
+``fs_valid`` and ``cfg_ack`` change only on edges of their own clocks.
+After ``rst_core_n`` the registers hold their reset values, so every
+channel is enabled with the standard waveforms.
+
+The first transfer accepted after each reset is given in the following
+table. The release is sampled on rising edges of the domain's clock; the
+logic leaves reset at the second rising edge after the reset port rises.
+
+============== =====================================================================================
+reset          first accepted transfer
+============== =====================================================================================
+``rst_core_n`` the sample at ``smp_*`` in the clk_core cycle that follows the second rising edge
+               after the release, once the clk_fs side has emptied the FIFO (at most 4 clk_fs
+               cycles after ``rst_core_n`` fell, so within a reset of the minimum width)
+``rst_fs_n``   the soft decision presented in the clk_fs cycle that follows the second rising edge
+               after the release
+``rst_cfg_n``  a request raised in the clk_cfg cycle that follows the second rising edge after the
+               release is acknowledged normally
+============== =====================================================================================
+
+9. Transmitter model
+====================
+
+The default coefficients and the testbench's stimulus use the following
+model of a PCM/FM transmitter with a premodulation filter. Within symbol
+k, with ``tau`` from 0 to 1, the phase rises by
+
+.. code-block:: text
+
+   phi(tau) = 0.7*pi*(s[k]*tau + (s[k-1] - s[k])*g(tau))
+   g(tau)   = tau*(1 - tau)^2 / 2
+
+so the frequency starts midway between the two symbols' tones and ends on
+the symbol's own, and the phase moves by exactly ``0.7*pi*s[k]`` over the
+symbol. Waveform j samples the trajectory of its two symbols at
+``tau = n/4``.

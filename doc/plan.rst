@@ -1,0 +1,529 @@
+=====================================
+Fleurance-MSD detector specification
+=====================================
+
+1. Design
+=========
+
+Fleurance-MSD is the multi-symbol noncoherent detector of an eight-channel
+PCM/FM telemetry receiver (IRIG 106, binary CPFSK, modulation index
+h = 0.7). It takes channelized complex samples at up to one per cycle of a
+90 MHz clock, interpolates them to four samples per symbol, correlates each
+symbol with four reference waveforms, decides each symbol over a window of
+five symbols, and hands 8-bit soft decisions to the frame synchronizer. Per
+channel, a timing loop steers the interpolator and a frequency loop returns
+a correction word to the channelizer's NCO.
+
+The block is one flat level, ``fleurance_msd``, on sky130 (sky130_fd_sc_hd
+with the kit's SRAM macros). It holds seven SRAMs and about 37,000 placed
+cells. The ports, the register map and the reset behaviour are given in
+*Fleurance-MSD interface* (doc/interface.rst in this repository).
+
+Throughput is one complex sample per cycle, which is 22.5 Msym/s at four
+samples per symbol: one channel at 22.5 Mb/s or eight channels at 2.8 Mb/s.
+
+1.1 Data flow
+-------------
+
+The datapath has two halves. The sample half runs in arrival order and
+keeps each channel's context in registers, so a sample never waits for
+another channel. The symbol half runs in symbol slots, one channel per slot.
+The history banks lie between the two halves. The units are listed in the
+following table in data-flow order.
+
+============== ============================================================ =============== ========
+unit           function                                                     macros          region
+============== ============================================================ =============== ========
+west interface sample input register, frequency word output register       none            IF
+front end      per-channel sample rings, cubic interpolator                 2 x 256x32      G1
+correlators    four complex correlations per sample, discriminator          4 x 256x32      G2
+metric lanes   window metrics, compare tree, decision, slot sequencer       none            G3
+tracking       timing and frequency loops                                   none            G4
+output         soft-decision rings, asynchronous FIFO to clk_fs             1 x 1024x8      G3, G4
+control        register port, register bank, gate control, resets           none            IF
+============== ============================================================ =============== ========
+
+The region names (IF for the ungated interface region, G1 to G4 for the
+four gated regions) are those of section 7.
+
+1.2 Sizing parameter
+--------------------
+
+``LANES`` sets the number of metric lanes. It takes the values 4 and 8 only,
+and any other value stops elaboration with an error. With 8 lanes a symbol
+slot is 4 cycles. With 4 lanes each lane serves two hypotheses in turn and a
+slot is 8 cycles, so the accepted symbol rate halves. The value is read from
+the capability register. The cell counts at both values and the chosen
+value are recorded in runs/.
+
+2. Number formats
+=================
+
+All arithmetic is on two's complement integers. ``x >>> n`` is an arithmetic
+shift right (rounding towards minus infinity). ``clamp(x, lo, hi)`` limits x
+to the range. Intermediate values are exact: every sum and product is held
+wide enough that it never wraps, and the only loss of precision is where a
+shift or a clamp is written. The reference model and the RTL give identical
+results bit for bit.
+
+A symbol value is +1 or -1, coded as bit 1 or bit 0. The waveform index of
+a symbol with predecessor ``p`` and value ``c`` is ``j = 2*bit(p) + bit(c)``.
+
+A complex word of 32 bits holds the real part in bits 15:0 and the
+imaginary part in bits 31:16. A ring word holds a sample as I in bits 11:0
+and Q in bits 23:12, with bits 31:24 zero.
+
+3. Front end
+============
+
+3.1 Sample rings
+----------------
+
+Each channel has a ring of 64 samples. The n-th sample of channel c since
+the channel was enabled goes to ring 0 if n is even and to ring 1 if n is
+odd, at address ``{c, n[5:1]}``. Each ring is a 256x32 SRAM. The write side
+(write pointers and SRAM port 0) is in the interface region, so a sample is
+written without waiting for a clock gate. The read side (read pointers,
+SRAM port 1 and the interpolator) is in G1.
+
+A channel's backlog is the number of its samples written and not yet read
+by the interpolator (write pointer minus read pointer, 0 to 64). A sample
+that arrives for a channel whose backlog is 64 is dropped, the word at the
+read pointer is never written over, and the channel's sticky
+ring-overflow flag is set. Samples for a disabled channel are dropped
+without a flag.
+
+3.2 Interpolator
+----------------
+
+The interpolator resamples each channel to four outputs per symbol with a
+cubic (Catmull-Rom) Farrow structure. It keeps per channel the three older
+taps ``T0, T1, T2`` in registers, a 16-bit fractional position ``p``, a
+fetch count ``F`` (1 or 2), a read pointer ``rp``, the output phase
+``n`` (0 to 3) and a symbol count ``s``. A channel starts with all of them
+zero, and ``F = 1``.
+
+For each output the interpolator fetches ``F`` samples from the ring at the
+read pointer. With ``F = 1`` the taps are ``(xm1, x0, x1, x2) = (T0, T1,
+T2, x[rp])``. With ``F = 2`` they are ``(T1, T2, x[rp], x[rp+1])``, where
+the two samples come from the two rings in the same cycle. With
+``mu = p[15:8]`` the output is:
+
+.. code-block:: text
+
+   k0 = 2*x0
+   k1 = x1 - xm1
+   k2 = 2*xm1 - 5*x0 + 4*x1 - x2
+   k3 = x2 - xm1 + 3*(x0 - x1)
+   h2 = k2 + ((k3 * mu) >>> 8)
+   h1 = k1 + ((h2 * mu) >>> 8)
+   h0 = k0 + ((h1 * mu) >>> 8)
+   y  = clamp(h0 >>> 1, -2048, 2047)
+
+for I and Q alike. The output is tagged with its channel, its phase ``n``
+and ``s mod 4``.
+
+After the output the position advances:
+
+.. code-block:: text
+
+   adj = (n == 3) ? step(s + 1) : 0
+   q   = p + 65536 + adj
+   a   = q >>> 16                 (0, 1 or 2)
+   p   = q mod 65536
+   rp  = rp + F - (a == 0 ? 1 : 0)
+   taps = (a == 0) ? (xm1, x0, x1) : (x0, x1, x2)
+   F   = (a == 2) ? 2 : 1
+   n   = n + 1 mod 4, and s = s + 1 when n wraps
+
+``step(s)`` is the timing step for symbol s (section 5.1); it is 0 for
+s < 4. An advance of 0 (the timing phase stepped back) emits an extra
+output and reads the last sample again, so the read pointer lags by one.
+An advance of 2 fetches two samples for the next output, one from each
+ring, so the backlog shrinks again.
+
+The interpolator emits at most one output per cycle. Each cycle it serves
+one channel whose backlog is at least its ``F``, in round-robin order from
+the channel after the one last served. It follows a channel whose symbol
+period is 4.000 input samples or longer. A faster channel at full load
+fills its ring, and samples are dropped by the rule of section 3.1.
+
+The last sample of a symbol is the last input sample that its
+interpolation uses: the newest tap of the symbol's fourth output.
+
+4. Correlators and history
+==========================
+
+4.1 Correlation
+---------------
+
+The reference waveforms are 16 complex coefficients, ``w[j][n]`` for
+waveform j and sample n, in the registers COEF0 to COEF15 (index 4j + n),
+each with a 16-bit real and imaginary part. For each output ``y`` of phase
+n, every waveform j gives
+
+.. code-block:: text
+
+   pr[j] = (yI*wI + yQ*wQ) >>> 13
+   pi[j] = (yQ*wI - yI*wQ) >>> 13
+
+which is ``y * conj(w[j][n])``. Per channel and waveform the products of
+the four outputs of a symbol are added (the sum restarts at n = 0). At
+n = 3 the symbol's word for waveform j is
+``{clamp(sum_pi, -32768, 32767), clamp(sum_pr, -32768, 32767)}``. This is
+16 real multipliers of 12 x 16 bits, and 8 x 4 x 2 accumulators.
+
+4.2 Discriminator
+-----------------
+
+For the same outputs the correlator unit forms the discriminator
+``f = (yQ*vI - yI*vQ) >>> 11``, where v is the channel's previous output
+(zero after an enable). Over a symbol, ``bnd = f0 + f1``, ``mid = f2 + f3``
+and ``sumf = f0 + f1 + f2 + f3``, which go to tracking with the channel and
+``s mod 4`` at the end of the symbol. No decision of the metric lanes is
+used.
+
+4.3 History banks
+-----------------
+
+Waveform j's words go to history bank j (a 256x32 SRAM) at address
+``{2'b00, c, k[2:0]}``, where k counts the symbols written for channel c.
+Each bank holds eight symbols per channel. The correlators write through
+port 0 (clocked from G2) and the lanes read through port 1 (clocked from
+G3).
+
+The lanes still need symbols ``k_next - 2`` onward, where ``k_next`` is the
+channel's next window (section 6.1). When a channel already holds eight
+such symbols, a new symbol is dropped whole (it is not written and k does
+not advance) and the channel's sticky history-overflow flag is set. Its
+tracking data is still used.
+
+5. Tracking
+===========
+
+5.1 Timing loop
+---------------
+
+For each symbol k of channel c, tracking forms the timing error and updates
+the loop:
+
+.. code-block:: text
+
+   e    = clamp((bnd * (mid_prev - mid)) >>> 10, -32768, 32767)
+   integ = clamp(integ - (e >>> KI), -16384, 16383)
+   step = clamp(integ - (e >>> KP), -16384, 16383)
+   mid_prev = mid
+
+``step`` is written to slot ``k mod 4`` of the channel's step file and is
+used as ``step(k + 4)`` by the interpolator. The step is in units of 2^-16
+input samples. ``integ``, ``mid_prev`` and the step file are zero after an
+enable. KP and KI are fields of LOOP_GAIN.
+
+The step of symbol k must be in the file before the interpolator needs
+``step(k + 4)``, at the fourth output of symbol k + 3. Twelve outputs of
+the channel, so at least twelve cycles, lie between the two. The path from
+the interpolator's last output of symbol k to the write of its step is
+8 cycles. Because the step is held in a register file until it is used,
+no step is lost while G1 is gated off.
+
+5.2 Frequency loop
+------------------
+
+.. code-block:: text
+
+   facc = clamp(facc + (sumf >>> KF), -131072, 131071)
+
+``facc`` leaves the west port as ``frq_word`` with ``frq_channel``, one
+word per symbol. The word is the channel's frequency correction in units of
+2^-18 cycles per sample, which the channelizer adds to its NCO frequency.
+KF is a field of LOOP_GAIN.
+
+5.3 Frequency-correction latency
+--------------------------------
+
+A symbol's word leaves the west port at most 18 cycles after the symbol's
+last sample (section 3.2) arrives there. The path is shown in the
+following table, counted in clk_core cycles at the west port.
+
+============================================ ======
+step                                         cycles
+============================================ ======
+west input register                          1
+ring write, read, data registered on arrival 3
+interpolator (three Horner stages)           3
+correlator input and discriminator products  2
+symbol sums, timing and frequency errors     1
+loop filters                                 1
+word register and correction bus             1
+west output register                         1
+total (limit 18)                             13
+============================================ ======
+
+The five remaining cycles are the largest wait allowed for the sample
+inside the front end: the channel's backlog ahead of its last sample plus
+the cycles in which the interpolator serves other channels. With one
+channel at full load and a symbol period of 4.000 samples or more, or with
+eight channels interleaved in turn, the wait is at most 2 cycles.
+
+6. Metric lanes
+===============
+
+6.1 Windows
+-----------
+
+Window k of a channel covers symbols k-4 to k. Symbols k-4 and k-3 have
+been decided (``d1 = s[k-4]``, ``d0 = s[k-3]``, the newest decision), and
+symbols k-2, k-1 and k are hypothesized as ``(a2, a1, a0)``, eight
+hypotheses. Window k decides symbol k-2. A channel's first window after an
+enable is k = 2; symbols -1 and -2 count as decided +1 with zero words, so
+the first decision is that of symbol 0. ``k_next`` is the channel's next
+window, and a window is ready when symbol k has been written.
+
+6.2 Metric
+----------
+
+The words of a window are those of each symbol for the waveform that its
+predecessor and its own value select. Each is rotated by a multiple of
+pi/10, which is a multiplication by ``exp(j*m*pi/10)``:
+
+.. code-block:: text
+
+   rot(X, m).re = (X.re*C[m] - X.im*S[m]) >>> 14
+   rot(X, m).im = (X.re*S[m] + X.im*C[m]) >>> 14
+
+with the constants of the following table, ``round(16384*cos)`` and
+``round(16384*sin)``.
+
+== ====== ======
+m  C[m]   S[m]
+== ====== ======
+0  16384  0
+6  -5063  15582
+7  -9630  13255
+13 -9630  -13255
+14 -5063  -15582
+== ====== ======
+
+The phase advances by ``7*s`` tenths of pi over a symbol s. Taken against
+the start of symbol k-2, the terms are:
+
+================= =============== ===================
+term              word            m (mod 20)
+================= =============== ===================
+symbol k-4 (d1)   X[k-4][j(d2,d1)] 7*(d0 + d1)
+symbol k-3 (d0)   X[k-3][j(d1,d0)] 7*d0
+symbol k-2 (a2)   X[k-2][j(d0,a2)] 0
+symbol k-1 (a1)   X[k-1][j(a2,a1)] -7*a2
+symbol k (a0)     X[k][j(a1,a0)]   -7*(a2 + a1)
+================= =============== ===================
+
+For each hypothesis h the five rotated terms are added to ``S``, and
+
+.. code-block:: text
+
+   V = clamp(S >>> 5, -16384, 16383)       (real and imaginary parts)
+   M = V.re^2 + V.im^2
+
+``Mp`` is the largest M over the hypotheses with a2 = +1, ``Mm`` over
+those with a2 = -1. Symbol k-2 is decided +1 if ``Mp >= Mm`` and -1
+otherwise, and its soft decision is ``clamp((Mp - Mm) >>> 16, -128, 127)``.
+
+The lane angles for a1 and a0 depend only on the hypothesis, so each lane
+holds constant multipliers. Lane h of 8 serves hypothesis
+``h = 4*bit(a2) + 2*bit(a1) + bit(a0)``. With 4 lanes, lane l serves the
+two hypotheses ``2l`` and ``2l + 1``, which differ only in a0 and so share
+their angles.
+
+6.3 Decision feedback
+---------------------
+
+The decision of window k is d0 of window k+1 of the same channel. With one
+channel at full rate the windows of one channel follow in consecutive
+slots, so the decision of one window must reach every lane in time for the
+next. All terms that depend on the newest decision are computed for both
+of its values ahead of time, from decisions that are at least one slot old.
+The loop then holds four stages, shown in the following table.
+
+===== =================================================================
+cycle work
+===== =================================================================
+1     select each lane's precomputed sum S by the newest decision, register
+2     square the real and imaginary parts, register
+3     add the squares, first compare level, register
+4     second and third compare levels, decision register
+===== =================================================================
+
+The words of the two decided symbols are kept per channel in registers: one
+word for symbol k-4 and the two candidates for symbol k-3. They are filled
+from the reads of the channel's previous window, so a slot reads only the
+three hypothesized symbols, one read of each bank per cycle in the first
+three cycles of the slot (3 x 32 bits x 8 channels of registers). With
+4 lanes the slot is 8 cycles and the loop keeps the same four stages.
+
+6.4 Slot sequencer
+------------------
+
+A slot starts every 4 cycles (8 with 4 lanes) if some channel has a ready
+window. The sequencer serves ready channels in round-robin order from the
+channel after the one last served. The window's soft decision goes to the
+output unit with its channel.
+
+7. Output
+=========
+
+Soft decisions are kept in per-channel rings of 128 in a 1024x8 SRAM at
+address ``{c, index[6:0]}``, written through port 0 (clocked from G3) and
+read through port 1 (clocked from G4). A decision that finds its channel's
+ring full is dropped and the channel's sticky output-overflow flag is set.
+The read side takes the non-empty rings in round-robin order and moves one
+decision at a time into an 8-entry asynchronous FIFO, whose read side is in
+the clk_fs domain and drives ``fs_valid``, ``fs_channel`` and ``fs_soft``.
+The read side never blocks the decision path. The FIFO's pointers are Gray
+coded and cross through two-stage synchronizers.
+
+8. Clocks, regions and gates
+============================
+
+The clocks are listed in the following table.
+
+========= ================== ============ ====================================
+clock     period             relation     use
+========= ================== ============ ====================================
+clk_core  11.111 ns (90 MHz) main         all processing, register bank
+clk_fs    20.0 ns (50 MHz)   asynchronous FIFO read side, east port
+clk_cfg   40.0 ns (25 MHz)   asynchronous register port
+scan_clk  40.0 ns (25 MHz)   shift only   every flop in mode shift
+========= ================== ============ ====================================
+
+Each clock root has a clock mux that selects scan_clk while ``scan_mode``
+is 1. clk_core enters at the middle of the west edge and feeds one trunk
+along the middle of the logic band. The interface region taps the trunk
+first, ungated. Each of the four gated regions leaves the trunk through one
+integrated clock gate (sky130_fd_sc_hd__sdlclkp, test enable on
+``scan_en``). The regions and their targets are shown in the following
+table.
+
+====== ======================================================= ===== ========= =====
+region contents                                                gate  insertion skew
+====== ======================================================= ===== ========= =====
+IF     west port registers, ring write side, register bank,    none  1.8 ns    0.6 ns
+       handshake core side, gate control
+G1     ring read side, interpolator                            1     3.5 ns    0.6 ns
+G2     correlators, discriminator, reference registers,        2     3.5 ns    0.6 ns
+       history write
+G3     slot sequencer, lanes, compare tree, decision, history   3     3.5 ns    0.6 ns
+       read, soft-decision write
+G4     tracking, step file, soft-decision read, FIFO write     4     3.5 ns    0.6 ns
+====== ======================================================= ===== ========= =====
+
+At least 85% of the block's flops sit behind the four gates. Each SRAM
+port is clocked from the region of the logic that drives it: ring writes
+from IF and ring reads from G1, history writes from G2 and reads from G3,
+soft-decision writes from G3 and reads from G4.
+
+Each enable is computed by a flop in the interface region, so no region
+can gate off its own enable, and every enable is timed with propagated
+clocks at both corners. An enable flop set at clock edge t lets the gate
+pass edge t+1. The enables are:
+
+==== ==========================================================================
+gate enable (any of)
+==== ==========================================================================
+1    a valid sample in the west input register, a channel with backlog, a
+     valid stage in the ring read or interpolator pipeline
+2    a valid stage in the interpolator pipeline, a busy correlator pipeline, a
+     coefficient write
+3    a ready window, a history write in flight, a busy lane pipeline
+4    a symbol in flight to tracking, a busy tracking pipeline, a non-empty
+     soft-decision ring, a decision in flight to the output
+all  a channel clear (section 9), for the cycle that carries it
+==== ==========================================================================
+
+Because the west input register opens gate 1 while the ring write side runs
+ungated, the first sample after a wake or a reset is written and processed.
+
+9. Channel enable and clear
+===========================
+
+Writing CHANNEL_ENABLE with a bit that was 0 now 1 clears that channel: a
+one-cycle pulse ``chan_clear[c]`` reaches every unit in a cycle in which all
+four gates pass the clock. Each unit then drops every item of channel c
+that it holds in a pipeline stage, and returns the channel's state (ring
+pointers, interpolator state, accumulators, discriminator, loop state, step
+file, history count, window index, decided words and decisions, soft ring
+pointers) to its value after reset. A window or decision of the old session
+that is in flight is therefore never written to the soft ring and never
+becomes a past decision of the new one. Decisions already in the FIFO are
+delivered ahead of the new session's.
+
+Disabling a channel stops it taking samples. Work already inside the block
+runs to the end and its soft decisions are delivered.
+
+10. Resets
+==========
+
+Each domain has its own reset port, asserted asynchronously and released
+through a two-stage reset synchronizer of that domain. ``scan_mode``
+bypasses the synchronizers so that test controls the resets directly. A
+reset that acts in another domain reaches it through a two-stage
+synchronizer of that domain, on both edges, so every flop changes on its
+own clock's edge. The effects and latencies are given in
+*Fleurance-MSD interface*.
+
+The FIFO write pointer is never reset by ``rst_core_n``. When the core is
+reset, the clk_fs side learns of it through its synchronizer, holds
+``fs_valid`` low and empties the FIFO by moving its read pointer up to the
+write pointer, and only then lets the core out of reset. Neither pointer
+therefore ever changes by more than one Gray step between two samples of
+the other side, and no word that was never a decision is presented.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The SRAMs are 479.78 x 397.50 um (256x32) and 455.30 x 446.46 um
+(1024x8), 1.348 mm2 together. At 46% utilization (cells, taps and macros
+over the core) and about 0.41 mm2 of standard cells the core is about
+3.90 mm2, about 2,420 x 1,610 um at 1.5:1 wide. The trial outline is
+derived from the first synthesis's cell area and is fixed at RTL freeze.
+
+11.2 Macros and band
+--------------------
+
+The SRAMs sit in two rows along the north and south edges, with a band of
+logic about 700 um high between them. The north row holds ring 0, history
+banks 0 and 1 and the soft-decision memory. The south row holds ring 1 and
+history banks 2 and 3. Each SRAM's read port (port 1) faces the band: the
+north row is mirrored (MX) and the south row is upright (R0). The write
+ports face the die edge and are reached through a 50 um channel along each
+edge and 60 um gaps between macros. The rings sit at the west end, next to
+the interface that writes them.
+
+Logic runs west to east through the band in data-flow order: west
+interface, interpolator, correlators with tracking to their south, metric
+lanes between the history banks, compare tree and decision, output logic
+under the soft-decision memory, and the FIFO at the east edge beside
+clk_fs. The register port and scan pins are on the east third of the south
+edge, where no macro sits.
+
+11.3 Routing and power
+----------------------
+
+Signals route on met1 to met4. The power grid uses met4 and met5, with the
+block's supply pins on met5, and a macro grid joins each SRAM's supply to
+the straps. The static IR drop on each rail must be 3% or less, with each
+SRAM counted at 5 mW.
+
+12. Test
+========
+
+The block has full scan in 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``)
+shifted by scan_clk at 25 MHz. Flops are swapped to scan flops after the
+floorplan and stitched by location after the first global placement. A
+chain stays within one clock root or crosses it through a lockup latch,
+and never ends on a synchronizer's first stage. In mode shift the SRAMs are
+deselected and ``scan_en`` has its own buffer tree. The RTL ties
+``scan_out`` low, and equivalence compares the functional mode with
+``scan_en`` at 0.

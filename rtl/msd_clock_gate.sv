@@ -1,0 +1,19 @@
+// ------------------------------------------------------------------
+// msd_clock_gate.sv: regional clock gate with test enable
+// ------------------------------------------------------------------
+
+module msd_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_4 u_icg (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule
