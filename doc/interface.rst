@@ -104,7 +104,7 @@ table. Registers have no read side effects.
 ======== ================ ====== ============ =========================================
 address  name             access reset        fields
 ======== ================ ====== ============ =========================================
-0x00     CAPABILITY       RO     0x0000_01L8  [3:0] lanes (L = 4 or 8), [7:4] channels (8),
+0x00     CAPABILITY       RO     0x0000_018L  [3:0] lanes (L = 4 or 8), [7:4] channels (8),
                                               [15:8] revision (1)
 0x01     CHANNEL_ENABLE   RW     0x0000_00FF  [7:0] channel enable, one bit per channel
 0x02     STATUS           W1C    0x0000_0000  [7:0] ring overflow, [15:8] history
@@ -205,14 +205,16 @@ reset          own domain                           other domains
 ``rst_core_n`` all processing state, registers and  ``fs_valid`` low within 3 clk_fs cycles and the FIFO emptied;
                pointers cleared, samples dropped    ``cfg_ack`` stays low for a request until the core is out of
                                                     reset
-``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles;
-               ``fs_valid`` low                     decisions made meanwhile stay in the soft-decision rings
-``rst_cfg_n``  handshake idle, ``cfg_ack`` low      the clk_core side of the handshake idle within 3 clk_core
+``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles, so
+               ``fs_valid`` low                     decisions already in the FIFO are lost; decisions still in
+                                                    the soft-decision rings, and those made meanwhile, stay there
+``rst_cfg_n``  handshake idle, ``cfg_ack`` low      the clk_core side of the handshake idle within 5 clk_core
                                                     cycles; a write not yet acknowledged is done whole or not
                                                     at all
 ============== ==================================== ==============================================================
 
-``fs_valid`` and ``cfg_ack`` change only on edges of their own clocks.
+``fs_valid`` and ``cfg_ack`` change only on edges of their own clocks,
+except that their own domain's reset clears them at once.
 After ``rst_core_n`` the registers hold their reset values, so every
 channel is enabled with the standard waveforms.
 

@@ -142,9 +142,12 @@ output and reads the last sample again, so the read pointer lags by one.
 An advance of 2 fetches two samples for the next output, one from each
 ring, so the backlog shrinks again.
 
-The interpolator emits at most one output per cycle. Each cycle it serves
-one channel whose backlog is at least its ``F``, in round-robin order from
-the channel after the one last served. It follows a channel whose symbol
+The interpolator emits at most one output per cycle. Each cycle it serves,
+among the channels whose backlog is at least their ``F``, the one whose
+request has waited longest, with ties in channel order. A channel that is
+served, or has no request, moves behind every channel still waiting. Round
+robin was not used because a channel with an extra output would then wait
+a whole round of eight cycles for each output. It follows a channel whose symbol
 period is 4.000 input samples or longer. A faster channel at full load
 fills its ring, and samples are dropped by the rule of section 3.1.
 
@@ -209,7 +212,7 @@ the loop:
 
 .. code-block:: text
 
-   e    = clamp((bnd * (mid_prev - mid)) >>> 10, -32768, 32767)
+   e    = clamp((bnd * (mid - mid_prev)) >>> 10, -32768, 32767)
    integ = clamp(integ - (e >>> KI), -16384, 16383)
    step = clamp(integ - (e >>> KP), -16384, 16383)
    mid_prev = mid
@@ -222,8 +225,9 @@ enable. KP and KI are fields of LOOP_GAIN.
 The step of symbol k must be in the file before the interpolator needs
 ``step(k + 4)``, at the fourth output of symbol k + 3. Twelve outputs of
 the channel, so at least twelve cycles, lie between the two. The path from
-the interpolator's last output of symbol k to the write of its step is
-8 cycles. Because the step is held in a register file until it is used,
+the cycle in which the interpolator takes symbol k's last output to the
+write of its step is 11 cycles, so the step is in the file from the twelfth
+cycle on. Because the step is held in a register file until it is used,
 no step is lost while G1 is gated off.
 
 5.2 Frequency loop
@@ -250,20 +254,27 @@ step                                         cycles
 ============================================ ======
 west input register                          1
 ring write, read, data registered on arrival 3
+tap selection and polynomial coefficients    1
 interpolator (three Horner stages)           3
-correlator input and discriminator products  2
-symbol sums, timing and frequency errors     1
-loop filters                                 1
-word register and correction bus             1
+correlator products and discriminator        1
+symbol sums                                  1
+frequency loop filter and word register      1
 west output register                         1
-total (limit 18)                             13
+total (limit 18)                             12
 ============================================ ======
 
-The five remaining cycles are the largest wait allowed for the sample
+The six remaining cycles are the largest wait allowed for the sample
 inside the front end: the channel's backlog ahead of its last sample plus
-the cycles in which the interpolator serves other channels. With one
-channel at full load and a symbol period of 4.000 samples or more, or with
-eight channels interleaved in turn, the wait is at most 2 cycles.
+the cycles in which the interpolator serves other channels. An output that
+a backward timing step adds can only be caught up in a cycle without a new
+sample, so the wait depends on the spare capacity of the interpolator. At
+the rates accepted with 4 lanes (half a sample per cycle) every channel's
+wait is short. With 8 lanes and eight channels at full load there is no
+spare capacity while the timing loops pull in, and with a symbol period of
+exactly 4.000 samples. The latency then reaches about 27 cycles, and the
+18-cycle limit holds only for locked channels whose periods lie a little
+above 4.000 samples (4.005 or more). One channel at full load keeps 12 to
+13 cycles.
 
 6. Metric lanes
 ===============
@@ -321,18 +332,24 @@ For each hypothesis h the five rotated terms are added to ``S``, and
 
 .. code-block:: text
 
-   V = clamp(S >>> 5, -16384, 16383)       (real and imaginary parts)
+   V = S >>> 5                             (real and imaginary parts)
    M = V.re^2 + V.im^2
+
+A rotated term has parts of at most 46,342 in magnitude, so ``|S|`` is at
+most 218,136 and V lies within -6,817 to 6,816 for any history words. V is
+held in 14 bits and M in 27 bits.
 
 ``Mp`` is the largest M over the hypotheses with a2 = +1, ``Mm`` over
 those with a2 = -1. Symbol k-2 is decided +1 if ``Mp >= Mm`` and -1
 otherwise, and its soft decision is ``clamp((Mp - Mm) >>> 16, -128, 127)``.
 
-The lane angles for a1 and a0 depend only on the hypothesis, so each lane
-holds constant multipliers. Lane h of 8 serves hypothesis
-``h = 4*bit(a2) + 2*bit(a1) + bit(a0)``. With 4 lanes, lane l serves the
-two hypotheses ``2l`` and ``2l + 1``, which differ only in a0 and so share
-their angles.
+Hypothesis ``h = 4*bit(a2) + 2*bit(a1) + bit(a0)``. The angles for a1 and
+a0 depend only on the hypothesis, so the lanes hold constant multipliers.
+Hypotheses ``2l`` and ``2l + 1`` differ only in a0, so they share the word
+and angle of symbol k-1 and the angle of symbol k. One lane circuit serves
+each such pair: both at once with 8 lanes, and one after the other with
+4 lanes. The term of symbol k has angle 0 where a2 and a1 differ, so those
+lanes hold no multiplier for it.
 
 6.3 Decision feedback
 ---------------------
@@ -355,7 +372,10 @@ cycle work
 
 The words of the two decided symbols are kept per channel in registers: one
 word for symbol k-4 and the two candidates for symbol k-3. They are filled
-from the reads of the channel's previous window, so a slot reads only the
+from the reads of the channel's previous window, and rewritten at the
+select cycle of each window (the first cycle at which its newest decision
+is known). When the next window of the same channel follows in the next
+slot, it takes the new words through a bypass. A slot therefore reads only the
 three hypothesized symbols, one read of each bank per cycle in the first
 three cycles of the slot (3 x 32 bits x 8 channels of registers). With
 4 lanes the slot is 8 cycles and the loop keeps the same four stages.
@@ -441,6 +461,9 @@ all  a channel clear (section 9), for the cycle that carries it
 
 Because the west input register opens gate 1 while the ring write side runs
 ungated, the first sample after a wake or a reset is written and processed.
+The enable flops are set by the core reset, so every region is clocked
+while the core is in reset and each gate closes at the first edge after the
+release at which its region is idle.
 
 9. Channel enable and clear
 ===========================
@@ -473,9 +496,13 @@ own clock's edge. The effects and latencies are given in
 The FIFO write pointer is never reset by ``rst_core_n``. When the core is
 reset, the clk_fs side learns of it through its synchronizer, holds
 ``fs_valid`` low and empties the FIFO by moving its read pointer up to the
-write pointer, and only then lets the core out of reset. Neither pointer
-therefore ever changes by more than one Gray step between two samples of
-the other side, and no word that was never a decision is presented.
+write pointer in one step, and only then lets the core out of reset. The
+jump is safe because the core writes nothing while it is held in reset and
+its copy of the read pointer settles before the release. Outside a core
+reset each pointer moves by one Gray step at a time, and no word that was
+never a decision is ever presented. While ``rst_fs_n`` is also low the
+FIFO counts as emptied, so a power-up with every reset low cannot
+deadlock.
 
 11. Floorplan
 =============
