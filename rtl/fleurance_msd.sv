@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module fleurance_msd #(
-    parameter int LANES = 8
+    parameter int LANES = 4
 ) (
     // West edge
     input  logic        clk_core,

@@ -22,20 +22,26 @@ module msd_west_if (
     output logic [17:0] frq_word
 );
 
+    logic sample_valid;
+
     // Sample input register
+    // The enable is applied after the register because the pins leave
+    // almost no time ahead of the early interface clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid   <= 1'b0;
-            in_channel <= '0;
-            in_i       <= '0;
-            in_q       <= '0;
+            sample_valid <= 1'b0;
+            in_channel   <= '0;
+            in_i         <= '0;
+            in_q         <= '0;
         end else begin
-            in_valid   <= smp_valid & chan_enable[smp_channel];
-            in_channel <= smp_channel;
-            in_i       <= smp_i;
-            in_q       <= smp_q;
+            sample_valid <= smp_valid;
+            in_channel   <= smp_channel;
+            in_i         <= smp_i;
+            in_q         <= smp_q;
         end
     end
+
+    assign in_valid = sample_valid & chan_enable[in_channel];
 
     // Frequency word output register
     always_ff @(posedge clk or negedge rst_n) begin
