@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------
+# Makefile: synthesis, floorplan, placement and checks
+# ------------------------------------------------------------------
+
+include flow/config.mk
+
+DESIGN     := $(DESIGN_NAME)
+BUILD      ?= build/flow
+THREADS    ?= 4
+SEED       ?= 1
+LANES      ?= 4
+
+RTL        ?= $(VERILOG_FILES)
+PARAMETERS ?= LANES=$(LANES)
+
+KIT          := $(PDK_ROOT)/sky130A
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+CELL_LIB_DIR := $(KIT)/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR     := $(KIT)/libs.ref/sky130_sram_macros
+SRAMS        := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+
+TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+VIEWS     := $(BUILD)/views
+SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(VIEWS)/%.lef)
+SLOW_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
+
+FUNC_SDC   := $(SDC_FILE)
+
+SUMS       := $(BUILD)/sums
+NETLIST    := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN  := $(BUILD)/floorplan/$(DESIGN).odb
+GRID       := $(BUILD)/pdn/$(DESIGN).odb
+SCAN       := $(BUILD)/scan/$(DESIGN).odb
+PLACED     := $(BUILD)/place/$(DESIGN).odb
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
+TIMING     := $(BUILD)/timing/summary.rpt
+PICTURE    := doc/layout_placed.png
+
+export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC
+export SLOW_LIBS SRAM_LEFS
+export FLOW_DIR := $(CURDIR)/flow
+
+.PHONY: all synth views floorplan pdn scan place timing picture early eqcheck \
+        check-floorplan check-floorplan-fails lanes-check function ci clean FORCE
+
+all: timing check-floorplan
+
+synth: $(NETLIST)
+views: $(SRAM_LIBS) $(SRAM_LEFS)
+floorplan: $(FLOORPLAN)
+pdn: $(GRID)
+scan: $(SCAN)
+place: $(PLACED)
+timing: $(TIMING)
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stage's sum is rewritten only when the content of its inputs or
+# its settings change, so stages redo on content and not on dates
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SUMS)/synth.sum: $(RTL) $(FUNC_SDC) $(SRAM_LIBS) tools/synth.tcl FORCE
+	$(call content_sum,$(PARAMETERS) $(SEED))
+
+$(SUMS)/floorplan.sum: $(NETLIST) $(SRAM_LEFS) $(SLOW_LIBS) flow/floorplan.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/pdn.sum: $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/scan.sum: $(GRID) flow/scan.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) flow/timing.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+FORCE:
+
+# ------------------------------------------------------------------
+# Run-time SRAM views
+# ------------------------------------------------------------------
+
+# The kit's 0.04 ns slew limit on address and mask pins is dropped,
+# the SDC holds those pins instead
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's SRAM LEFs carry no antenna values, so every input pin
+# gets a gate area for the router's antenna repair
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/^VERSION /{print "VERSION 5.7 ;"; next} \
+	     /^ *PIN /{pin=1} \
+	     pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin=0; next} \
+	     /DIRECTION/{pin=0} {print}' $< > $@
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------
+# Picture and checks
+# ------------------------------------------------------------------
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(PLACED_DEF) \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $@ -colors 16 PNG8:$@
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+# Testbench, sign-off's checks of the sources, and mutants
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
+
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+                   --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) $(PLACED_DEF)
+
+# A pin moved to the wrong edge must be refused, and the same case
+# with the pin on its own edge must pass
+check-floorplan-fails: $(SRAM_LEFS)
+	@mkdir -p $(BUILD)
+	$(CHECK_FLOORPLAN) --only pins tests/cases/floorplan_pins_good.def
+	@if $(CHECK_FLOORPLAN) --only pins tests/cases/floorplan_pin_wrong_side.def \
+	        > $(BUILD)/check_floorplan_fails.log 2>&1; then \
+	    cat $(BUILD)/check_floorplan_fails.log; \
+	    echo "check_floorplan passed a pin on the wrong edge"; exit 1; \
+	fi
+	@grep FAIL $(BUILD)/check_floorplan_fails.log
+	@echo "check_floorplan refused the pin on the wrong edge"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci: function lanes-check place eqcheck early check-floorplan check-floorplan-fails
+
+clean:
+	rm -rf $(BUILD)
