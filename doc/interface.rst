@@ -61,10 +61,13 @@ rule of section 7.
 3. Frequency word output
 ========================
 
-For every symbol of an enabled channel the block drives ``frq_valid`` high
+For every symbol of a channel, including symbols that drain after a
+disable, the block drives ``frq_valid`` high
 for one clk_core cycle with ``frq_channel`` and ``frq_word``, the channel's
 new frequency correction (two's complement, 2^-18 cycles per sample), which
-the channelizer adds to its NCO frequency. The word leaves at most 18
+the channelizer adds to its NCO frequency. Between words ``frq_channel``
+and ``frq_word`` hold the last word's values, which are 0 after
+``rst_core_n``. The word leaves at most 18
 cycles after the symbol's last sample arrived at ``smp_*`` (the last input
 sample that the symbol's interpolation uses). There is no back pressure.
 
@@ -73,7 +76,9 @@ sample that the symbol's interpolation uses). There is no back pressure.
 
 A soft decision is transferred on a rising edge of clk_fs at which
 ``fs_valid`` and ``fs_ready`` are both 1. While ``fs_valid`` is 1 and
-``fs_ready`` is 0, ``fs_channel`` and ``fs_soft`` hold. ``fs_soft`` is two's
+``fs_ready`` is 0, ``fs_channel`` and ``fs_soft`` hold. While ``fs_valid``
+is 0 they hold the last transferred decision, and they are 0 after
+``rst_fs_n``. ``fs_soft`` is two's
 complement. A value of 0 or more decides the symbol +1 and a negative value
 decides -1. Decisions of one channel leave in symbol order. Channels are
 interleaved in round-robin order among those with decisions waiting. The
@@ -206,8 +211,9 @@ reset          own domain                           other domains
                pointers cleared, samples dropped    ``cfg_ack`` stays low for a request until the core is out of
                                                     reset
 ``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles, so
-               ``fs_valid`` low                     decisions already in the FIFO are lost; decisions still in
-                                                    the soft-decision rings, and those made meanwhile, stay there
+               ``fs_valid`` low                     the decisions in the FIFO (8 at most) and up to 2 in transit
+                                                    are lost; decisions still in the soft-decision rings, and
+                                                    those made meanwhile, stay there
 ``rst_cfg_n``  handshake idle, ``cfg_ack`` low      the clk_core side of the handshake idle within 5 clk_core
                                                     cycles; a write not yet acknowledged is done whole or not
                                                     at all

@@ -101,8 +101,10 @@ module msd_tracking (
                 end
             end
             word_ready        <= take;
-            track_frq_channel <= sym_channel;
-            track_frq_word    <= facc_next;
+            if (take) begin
+                track_frq_channel <= sym_channel;
+                track_frq_word    <= facc_next;
+            end
             error_valid       <= take;
             error_channel     <= sym_channel;
             error_slot        <= sym_slot;
