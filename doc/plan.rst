@@ -511,16 +511,41 @@ deadlock.
 ------------
 
 The SRAMs are 479.78 x 397.50 um (256x32) and 455.30 x 446.46 um
-(1024x8), 1.348 mm2 together. At 46% utilization (cells, taps and macros
-over the core) and about 0.41 mm2 of standard cells the core is about
-3.90 mm2, about 2,420 x 1,610 um at 1.5:1 wide. The trial outline is
-derived from the first synthesis's cell area and is fixed at RTL freeze.
+(1024x8), 1.348 mm2 together. Utilization is standard cells, taps and
+macros over the core area, with a target of 46%. The core area follows
+from the synthesized cell area with every flop counted at its scan
+flop's size, plus 8% for the buffers and upsizing that timing-driven
+placement adds. Taps fill a share t of the rows and do not lie under the
+macros, so
+
+.. code-block:: text
+
+   core area = (1.08 * cells + (1 - t) * macros) / (0.46 - t)
+
+The outline is 1.5:1, wide, rounded to whole sites and rows. The first
+synthesis at LANES = 4 gave the figures of the following table (run r03).
+
+=============================== =======================
+item                            value
+=============================== =======================
+cell area, scan flops in        585,446 um2
+tap share t                     0.0164
+core area                       4.416 mm2
+core                            2,572.78 x 1,716.32 um
+die (10 um margin)              2,593.02 x 1,738.08 um
+utilization after placement     45.99%
+=============================== =======================
+
+The plan's estimate of about 0.41 mm2 of cells (2,420 x 1,610 um) was
+low, because the block holds about 55,000 cells at 4 lanes. The outline is
+fixed at RTL freeze from the measured cell area.
 
 11.2 Macros and band
 --------------------
 
 The SRAMs sit in two rows along the north and south edges, with a band of
-logic about 700 um high between them. The north row holds ring 0, history
+logic between them, about 765 um high under the soft-decision memory and
+815 um elsewhere. The north row holds ring 0, history
 banks 0 and 1 and the soft-decision memory. The south row holds ring 1 and
 history banks 2 and 3. Each SRAM's read port (port 1) faces the band: the
 north row is mirrored (MX) and the south row is upright (R0). The write

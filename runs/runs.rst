@@ -1,0 +1,35 @@
+==================
+Fleurance-MSD runs
+==================
+
+1. Run table
+============
+
+Each run that decided something is listed in the following table, with
+the commit it was made from. Slacks are at ss_100C_1v60 with 5% OCV and
+the specification's uncertainty. Before the clock tree, clocks are ideal
+with the planned insertion delays (1.8 ns in the interface region, 3.5 ns
+in the gated regions), so hold figures before the tree are not final.
+Overflow and DRC counts need routing and are not yet measured (n/m).
+
+===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
+run   commit    stage reached  LANES cells   WNS (ns) TNS (ns) hold WNS overflow DRC   area
+===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
+r01   4f8af49   synthesis      8     61,007  n/m      n/m      n/m      n/m      n/m   1.934 mm2 with SRAMs
+r01   4f8af49   synthesis      4     56,672  n/m      n/m      n/m      n/m      n/m   1.893 mm2 with SRAMs
+r02   4f8af49   placement      8     n/m     -1.241   -1.241   -1.389   n/m      n/m   46.0% of 4.55 mm2 core
+r02   b079929   placement      8     70,972  +0.293   0.000    -1.268   n/m      n/m   46.01% of 4.546 mm2 core
+r03   98e126a   placement      4     64,332  +0.101   0.000    -1.279   n/m      n/m   45.99% of 4.416 mm2 core
+===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
+
+Cells after synthesis count every cell that synthesis maps. Cells after
+placement count placed standard cells without taps and macros.
+
+2. Records
+==========
+
+* ``r01_trial_synthesis.rst``: cell counts at both lane counts, and the
+  choice of LANES.
+* ``r02_west_input_path.rst``: the west input register path after the
+  first placement.
+* ``r03_placement.rst``: placement at LANES = 4.
