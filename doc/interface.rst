@@ -77,7 +77,7 @@ sample that the symbol's interpolation uses). There is no back pressure.
 A soft decision is transferred on a rising edge of clk_fs at which
 ``fs_valid`` and ``fs_ready`` are both 1. While ``fs_valid`` is 1 and
 ``fs_ready`` is 0, ``fs_channel`` and ``fs_soft`` hold. While ``fs_valid``
-is 0 they hold the last transferred decision, and they are 0 after
+is 0 they hold the last decision presented, and they are 0 after
 ``rst_fs_n``. ``fs_soft`` is two's
 complement. A value of 0 or more decides the symbol +1 and a negative value
 decides -1. Decisions of one channel leave in symbol order. Channels are

@@ -88,6 +88,8 @@ SRAM port 1 and the interpolator) is in G1.
 
 A channel's backlog is the number of its samples written and not yet read
 by the interpolator (write pointer minus read pointer, 0 to 64). A sample
+counts in the backlog from the cycle after its write, and a read in the
+same cycle does not make room. A sample
 that arrives for a channel whose backlog is 64 is dropped, the word at the
 read pointer is never written over, and the channel's sticky
 ring-overflow flag is set. Samples for a disabled channel are dropped
@@ -579,3 +581,18 @@ and never ends on a synchronizer's first stage. In mode shift the SRAMs are
 deselected and ``scan_en`` has its own buffer tree. The RTL ties
 ``scan_out`` low, and equivalence compares the functional mode with
 ``scan_en`` at 0.
+
+13. Sign-off
+============
+
+The block is one flat level, so flat timing across a hierarchy is the
+level's own timing and needs no separate run. The sign-off command checks
+the testbench on the RTL and the netlists, coverage and mutants,
+equivalence, crossings, timing in both modes at ss_100C_1v60 and
+ff_n40C_1v95 with extracted parasitics, the layout, the power grid, static
+IR drop, DRC and LVS. The project's own scripts check what it does not
+measure: the clock report (insertion delay, skew and enable slack per
+region, and the gated share of flops), a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, and the placement check against the floorplan and scan
+targets.

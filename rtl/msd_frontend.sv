@@ -306,4 +306,9 @@ module msd_frontend (
         .pipe_busy      (fe_pipe_busy)
     );
 
+    // Ring read ports: each ring has one read port, and a fetch never
+    // reads a sample that is not written yet
+    assert property (@(posedge clk_fe) disable iff (!rst_n)
+        grant_valid |-> backlog[grant_channel] >= (fetch_pair ? 7'd2 : 7'd1));
+
 endmodule

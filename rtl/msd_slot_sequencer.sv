@@ -142,4 +142,13 @@ module msd_slot_sequencer #(
         end
     end
 
+    // Bank read port: slots at least a slot apart, and reads only in the
+    // first three cycles of a slot, so no bank sees more than three
+    for (genvar lag = 1; lag < SLOT_CYCLES; lag++) begin : g_slot_spacing
+        assert property (@(posedge clk) disable iff (!rst_n) slot_start |-> !$past(slot_start, lag));
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+        hist_re |-> $past(slot_start) || $past(slot_start, 2) || $past(slot_start, 3));
+
 endmodule

@@ -33,3 +33,4 @@ placement count placed standard cells without taps and macros.
 * ``r02_west_input_path.rst``: the west input register path after the
   first placement.
 * ``r03_placement.rst``: placement at LANES = 4.
+* ``r04_testbench.rst``: mutants, coverage and the read-port assertions.

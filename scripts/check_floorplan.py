@@ -346,6 +346,18 @@ def check_scan(layout, settings, report):
     # and the next SCD
     repeater = r"__(clk)?(buf|inv|bufinv|invlp)_|__dlygate|__clkdlybuf"
 
+    # A chain passes from one clock root to the next through a lockup
+    # latch, from D to Q
+    latch = r"__dlxtn_"
+
+    def passed_through(inst, pin):
+        master = masters.get(inst, "")
+        if pin == "A" and re.search(repeater, master):
+            return pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
+        if pin == "D" and re.search(latch, master):
+            return pin_net.get((inst, "Q"))
+        return None
+
     def source_flop(net):
         inverted = False
         for step in range(32):
@@ -367,10 +379,9 @@ def check_scan(layout, settings, report):
         for inst, pin in layout.nets.get(net, []):
             if pin == "SCD" and inst in scan:
                 loads.append(inst)
-            elif pin == "A" and re.search(repeater, masters.get(inst, "")) and inst not in seen:
+            elif passed_through(inst, pin) and inst not in seen:
                 seen.add(inst)
-                output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
-                loads.extend(scan_loads(output, seen))
+                loads.extend(scan_loads(passed_through(inst, pin), seen))
         return loads
 
     def reaches_scan_out(net, seen=None):
@@ -378,10 +389,9 @@ def check_scan(layout, settings, report):
         for inst, pin in layout.nets.get(net, []):
             if inst == "PIN" and pin.startswith("scan_out"):
                 return True
-            if pin == "A" and re.search(repeater, masters.get(inst, "")) and inst not in seen:
+            if passed_through(inst, pin) and inst not in seen:
                 seen.add(inst)
-                output = pin_net.get((inst, "X")) or pin_net.get((inst, "Y"))
-                if reaches_scan_out(output, seen):
+                if reaches_scan_out(passed_through(inst, pin), seen):
                     return True
         return False
 
@@ -391,6 +401,7 @@ def check_scan(layout, settings, report):
         return
 
     chains = 0
+    lengths = []
     for net, terms in layout.nets.items():
         if not any(inst == "PIN" and pin.startswith("scan_in") for inst, pin in terms):
             continue
@@ -398,6 +409,7 @@ def check_scan(layout, settings, report):
         while net is not None:
             if reaches_scan_out(net):
                 chains += 1
+                lengths.append(len(visited))
                 break
             loads = scan_loads(net)
             if len(loads) != 1 or loads[0] in visited:
@@ -407,6 +419,11 @@ def check_scan(layout, settings, report):
     report.result("scan chains", chains == int(settings["scan_chains"]),
                   "%d chains from scan_in to scan_out, %d required, %d flops on their own Q" % (
                       chains, settings["scan_chains"], len(own_loop)))
+
+    # Balanced within 1% of the mean length
+    spread = max(lengths) - min(lengths) if lengths else 0
+    balanced = bool(lengths) and spread <= 0.01 * sum(lengths) / len(lengths)
+    report.result("chain lengths", balanced, "%s flops, spread %d" % (sorted(lengths), spread))
 
 
 def check_layers(layout, settings, report):

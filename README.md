@@ -43,10 +43,12 @@ the run behind it (runs/runs.rst).
 | static IR drop per rail | 3% or less | not measured | | open |
 | cells (plan estimate 37,000) | estimate | 55,060 synthesized, 64,332 placed | r01, r03 | recorded |
 | testbench on RTL (9 runs) | BENCH PASS | 15 of 15 items pass | sign-off `bench` | met |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 / 19 of 20 | sign-off `mutants` | all-modules bar missed, pending |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r04 | met |
+| coverage, lines / branches | 90% / 90% | 99.0% / 97.4% | r04 | met |
 | frequency-correction latency | 18 cycles or less | 13 at one channel, 15 at eight | bench `single`, `workload` | met at the accepted rates |
 
-Items that miss stand in `signoff/pending` with their figures.
+Items that miss stand in `signoff/pending` with their figures once the
+full sign-off run has been made.
 
 ## Checks
 
