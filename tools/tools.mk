@@ -58,6 +58,24 @@ $(TIMING): $(SUMS)/timing.sum
 	$(call layout_stage,timing)
 	@cat $@
 
+$(TREE): $(SUMS)/cts.sum
+	$(call layout_stage,cts)
+	@grep -h "^cts:" $(BUILD)/cts/cts.log
+	@cat $(BUILD)/cts/summary.rpt
+
+$(GROUTED): $(SUMS)/groute.sum
+	$(call layout_stage,groute)
+	@grep -h "GRT-9010\|GRT-9011\|^groute:" $(BUILD)/groute/groute.log
+	@cat $(BUILD)/groute/summary.rpt
+
+$(ROUTED) $(ROUTED_DEF) $(ROUTED_V) &: $(SUMS)/route.sum
+	$(call layout_stage,route)
+	@grep -h "^route:" $(BUILD)/route/route.log
+
+$(ROUTED_RPT): $(SUMS)/report.sum
+	$(call layout_stage,report)
+	@cat $@
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------

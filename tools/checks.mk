@@ -1,0 +1,115 @@
+# ------------------------------------------------------------------
+# checks.mk: clock report, scan shift and reset simulations
+# ------------------------------------------------------------------
+
+CHECKS_DIR  := build/checks
+CELL_MODELS ?= $(KIT)/libs.ref/sky130_fd_sc_hd/verilog
+CELL_SIM    := -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+.PHONY: checks checks-fails clock-report clock-report-trial clock-report-fails \
+        scan-shift scan-shift-fails reset-x reset-x-fails
+
+checks: clock-report scan-shift reset-x
+checks-fails: clock-report-fails scan-shift-fails reset-x-fails
+
+# ------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------
+
+CLOCK_DB     ?= $(TREE)
+CLOCK_SPEF   ?=
+CLOCK_PLACED ?= $(PLACED)
+TRIAL_DB     := $(CHECKS_DIR)/trial/$(DESIGN).odb
+CASES_DIR    := $(CHECKS_DIR)/cases
+
+# $(1) database, $(2) report folder. The report is printed whatever the
+# verdict, and the status is the script's own.
+CLOCK_REPORT = mkdir -p $(2) && rm -f $(2)/clock_report.txt && \
+    CLOCK_DB=$(1) CLOCK_OUT=$(2) CLOCK_SPEF="$(CLOCK_SPEF)" \
+    $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) \
+    scripts/clock_report.tcl > $(2)/clock_report.log 2>&1; status=$$?; \
+    if [ -f $(2)/clock_report.txt ]; then cat $(2)/clock_report.txt; else tail -20 $(2)/clock_report.log; fi; \
+    exit $$status
+
+clock-report: $(CLOCK_DB) $(SRAM_LIBS)
+	@$(call CLOCK_REPORT,$(CLOCK_DB),$(CHECKS_DIR)/clock)
+
+# A quick tree on a copy of the placed block, so that the report can
+# run before the flow's own tree exists
+$(TRIAL_DB): $(CLOCK_PLACED) $(SRAM_LIBS) scripts/clock_tree_trial.tcl flow/corners.tcl flow/rc.tcl
+	@mkdir -p $(@D)
+	TRIAL_IN=$(CLOCK_PLACED) TRIAL_OUT=$@ \
+	    $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(@D)/trial.log scripts/clock_tree_trial.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/trial.log; exit 1; }
+
+clock-report-trial: $(TRIAL_DB)
+	@$(call CLOCK_REPORT,$(TRIAL_DB),$(CHECKS_DIR)/trial/report)
+
+# The placed block has ideal clocks and must fail unmeasured, and a G4
+# flop moved onto the ungated clock must be named
+clock-report-fails: $(CLOCK_PLACED) $(TRIAL_DB) tests/cases/clock_flop_ungated.tcl
+	@if ($(call CLOCK_REPORT,$(CLOCK_PLACED),$(CASES_DIR)/placed)) > /dev/null; then \
+	    echo "clock report passed a block without a clock tree"; exit 1; fi
+	@grep "no clock tree" $(CASES_DIR)/placed/clock_report.txt
+	CASE_IN=$(TRIAL_DB) CASE_OUT=$(CASES_DIR)/clock_flop_ungated.odb \
+	    $(LAYOUT) -no_init -no_splash -exit tests/cases/clock_flop_ungated.tcl \
+	    > $(CASES_DIR)/clock_flop_ungated.log 2>&1 \
+	    || { tail -20 $(CASES_DIR)/clock_flop_ungated.log; exit 1; }
+	@if ($(call CLOCK_REPORT,$(CASES_DIR)/clock_flop_ungated.odb,$(CASES_DIR)/clock_flop_ungated)) > /dev/null; then \
+	    echo "clock report passed a G4 flop on the ungated clock"; exit 1; fi
+	@grep "u_tracking.*clocked in IF" $(CASES_DIR)/clock_flop_ungated/clock_report.txt
+	@echo "clock report refused the block without a tree and the moved flop"
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(ROUTED_V)
+SCAN_CUT     := $(CHECKS_DIR)/scan_cut/$(DESIGN).v
+
+# $(1) netlist, $(2) log. Every scan flop of the netlist must sit on
+# one of the chains.
+SCAN_SHIFT = mkdir -p $(dir $(2)) && \
+    $(SIMULATOR) sim --top scan_shift_tb --threads $(THREADS) \
+    tests/scan_shift_tb.sv $(1) sim/*.v -nospecify $(CELL_SIM) \
+    +scan_flops=$$(grep -c '^ *sky130_fd_sc_hd__s\(e\)\{0,1\}df' $(1)) > $(2) 2>&1
+
+scan-shift: $(SCAN_NETLIST)
+	@$(call SCAN_SHIFT,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift/shift.log); status=$$?; \
+	    grep "scan_shift" $(CHECKS_DIR)/scan_shift/shift.log; exit $$status
+
+# Chain 3 with the SCD of its first flop cut must be reported broken
+scan-shift-fails: $(SCAN_NETLIST) tests/cases/scan_chain_cut.sed
+	@mkdir -p $(dir $(SCAN_CUT))
+	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > $(SCAN_CUT)
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_CUT); then echo "scan_chain_cut.sed changed nothing"; exit 1; fi
+	@if $(call SCAN_SHIFT,$(SCAN_CUT),$(CHECKS_DIR)/scan_cut/shift.log); then \
+	    echo "scan shift passed a cut chain"; exit 1; fi
+	@grep "chain 3 broken" $(CHECKS_DIR)/scan_cut/shift.log
+	@echo "scan shift found the cut chain"
+
+# ------------------------------------------------------------------
+# Reset from an unknown state
+# ------------------------------------------------------------------
+
+RESET_CASE := $(CHECKS_DIR)/reset_x_case
+
+# $(1) RTL files, $(2) log
+RESET_X = mkdir -p $(dir $(2)) && \
+    $(SIMULATOR) sim --top reset_x_tb -G LANES=$(LANES) --threads $(THREADS) \
+    tests/reset_x_tb.sv $(1) sim/*.v $(CELL_SIM) > $(2) 2>&1
+
+reset-x: $(RTL)
+	@$(call RESET_X,$(RTL),$(CHECKS_DIR)/reset_x/reset_x.log); status=$$?; \
+	    grep "reset_x" $(CHECKS_DIR)/reset_x/reset_x.log; exit $$status
+
+# cfg_ack without its reset must be seen unknown
+reset-x-fails: $(RTL) tests/cases/reset_x_cfg_ack.patch
+	rm -rf $(RESET_CASE) && mkdir -p $(RESET_CASE)
+	cp -r rtl $(RESET_CASE)/rtl
+	patch -s -d $(RESET_CASE) -p1 < tests/cases/reset_x_cfg_ack.patch
+	@if $(call RESET_X,$(addprefix $(RESET_CASE)/,$(RTL)),$(RESET_CASE)/reset_x.log); then \
+	    echo "reset check passed cfg_ack without a reset"; exit 1; fi
+	@grep -m 3 "cfg_ack is X" $(RESET_CASE)/reset_x.log
+	@echo "reset check found cfg_ack unknown"
