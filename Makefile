@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# Makefile: synthesis, floorplan, placement and checks
+# Makefile: synthesis, layout, GDS and checks
 # ------------------------------------------------------------------
 
 include flow/config.mk
@@ -26,8 +26,13 @@ VIEWS     := $(BUILD)/views
 SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%.lib)
 SRAM_LEFS := $(SRAMS:%=$(VIEWS)/%.lef)
 SLOW_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
+FAST_LIB  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+FAST_LIBS := $(FAST_LIB) $(SRAM_LIBS)
+RULES_SLOW := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RULES_FAST := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 FUNC_SDC   := $(SDC_FILE)
+SHIFT_SDC  := constraints/shift.sdc
 
 SUMS       := $(BUILD)/sums
 NETLIST    := $(BUILD)/synth/$(DESIGN).v
@@ -37,14 +42,23 @@ SCAN       := $(BUILD)/scan/$(DESIGN).odb
 PLACED     := $(BUILD)/place/$(DESIGN).odb
 PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 TIMING     := $(BUILD)/timing/summary.rpt
+TREE       := $(BUILD)/cts/$(DESIGN).odb
+GROUTED    := $(BUILD)/groute/$(DESIGN).odb
+ROUTED     := $(BUILD)/route/$(DESIGN).odb
+ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
+ROUTED_V   := $(BUILD)/route/$(DESIGN).v
+ROUTED_RPT := $(BUILD)/report/summary.rpt
+GDS        := $(BUILD)/final/$(DESIGN).gds
 PICTURE    := doc/layout_placed.png
+ROUTED_PICTURE := doc/layout.png
 
-export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC
-export SLOW_LIBS SRAM_LEFS
+export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export SLOW_LIBS FAST_LIBS SRAM_LEFS RULES_SLOW RULES_FAST
 export FLOW_DIR := $(CURDIR)/flow
 
-.PHONY: all synth views floorplan pdn scan place timing picture early eqcheck \
-        check-floorplan check-floorplan-fails lanes-check function ci clean FORCE
+.PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
+        picture routed-picture early eqcheck check-floorplan check-floorplan-fails \
+        lanes-check function ci signoff clean FORCE
 
 all: timing check-floorplan
 
@@ -55,6 +69,11 @@ pdn: $(GRID)
 scan: $(SCAN)
 place: $(PLACED)
 timing: $(TIMING)
+cts: $(TREE)
+groute: $(GROUTED)
+route: $(ROUTED)
+report: $(ROUTED_RPT)
+gds: $(GDS)
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -80,10 +99,25 @@ $(SUMS)/pdn.sum: $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/settings.tcl FOR
 $(SUMS)/scan.sum: $(GRID) flow/scan.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 
-$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/stitch.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 
 $(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) flow/timing.tcl flow/settings.tcl FORCE
+	$(call content_sum,)
+
+LATE_STAGE := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS) flow/corners.tcl flow/shift.tcl \
+              flow/rc.tcl flow/clocks.tcl flow/summary.tcl flow/common.tcl flow/settings.tcl
+
+$(SUMS)/cts.sum: $(PLACED) $(LATE_STAGE) flow/cts.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/groute.sum: $(TREE) $(LATE_STAGE) flow/groute.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/route.sum: $(GROUTED) $(LATE_STAGE) flow/route.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/report.sum: $(ROUTED) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) flow/report.tcl FORCE
 	$(call content_sum,)
 
 FORCE:
@@ -108,17 +142,41 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	     /DIRECTION/{pin=0} {print}' $< > $@
 
 include tools/tools.mk
+include tools/checks.mk
 
 # ------------------------------------------------------------------
-# Picture and checks
+# GDS
+# ------------------------------------------------------------------
+
+PYTHON    ?= python3
+CELL_GDS  := $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(GDS): $(ROUTED_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) flow/gds.py --def $(ROUTED_DEF) --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sky130hd.lyt --work $(@D) \
+	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	    --gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds)) \
+	    --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@grep -h "^gds:" $(@D)/gds.log
+
+# ------------------------------------------------------------------
+# Pictures and checks
 # ------------------------------------------------------------------
 
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(PLACED_DEF) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
+
+$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(ROUTED_DEF) \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	convert $@ -resize 1000x -colors 16 PNG8:$@
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
@@ -126,7 +184,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
 
 # Testbench, sign-off's checks of the sources, and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
@@ -155,6 +213,20 @@ check-floorplan-fails: $(SRAM_LEFS)
 # ------------------------------------------------------------------
 
 ci: function lanes-check place eqcheck early check-floorplan check-floorplan-fails
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# From a clean checkout to GDS, then the sign-off command and the
+# project's own checks of what it does not measure. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) gds report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	$(MAKE) checks check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -96,6 +96,21 @@ set_output_delay {*}$outside -max $south_budget [get_ports {cfg_ack cfg_rdata*}]
 set_output_delay {*}$outside -min 0.0           [get_ports {cfg_ack cfg_rdata*}]
 
 # ------------------------------------------------------------------
+# Scan ports, clk_core
+# ------------------------------------------------------------------
+
+# The chains run through the functional flops, so scan_out follows
+# the last flop of each chain in functional mode too, and scan_in
+# reaches the first SCD. Both are held to the test budget on
+# clk_core, since scan_clk does not run in this mode.
+set outside [at_mean_arrival clk_core]
+set scan_budget [expr {0.50 * $core_period}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0          [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0          [get_ports scan_out*]
+
+# ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------
 

@@ -57,6 +57,13 @@ set core_area   [expr {($placed_area + (1.0 - $tap_share) * $macro_area) / ($tar
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
+# The outline is fixed from RTL freeze on, and the area above only
+# reports how far the cells have moved from it
+if {[info exists frozen_core]} {
+    puts [format "floorplan: area gives %.2f x %.2f um, frozen outline used" $core_width $core_height]
+    lassign $frozen_core core_width core_height
+}
+
 set core_x0     [snap_up $core_margin $site_width]
 set core_y0     [snap_up $core_margin $row_height]
 set core_x1     [expr {$core_x0 + $core_width}]

@@ -11,6 +11,9 @@ set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance       14
 set target_utilization 0.46
 
+# Core outline frozen with the RTL, from the cell area measured then
+set frozen_core        {2572.78 1716.32}
+
 # Timing-driven placement adds buffers and upsizes cells by about 8%
 # of the cell area, and the outline leaves room for that at the target
 set place_growth       0.08
@@ -68,6 +71,12 @@ set place_padding      1
 # ------------------------------------------------------------------
 
 set scan_chains        8
+set scan_roots         {clk_core clk_cfg clk_fs}
+set scan_lockup_master sky130_fd_sc_hd__dlxtn_1
+
+# Bins of about five rows give the shortest serpentine at the flop
+# density of the band
+set scan_row_pitch     27.0
 
 # ------------------------------------------------------------------
 # Timing
@@ -76,3 +85,47 @@ set scan_chains        8
 # Planned insertion delays for ideal-clock timing before the tree
 set root_insertion     1.8
 set gated_insertion    3.5
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set dont_use_cells     {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+                        sky130_fd_sc_hd__and2_0}
+set swapped_cells      {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+set port_buffer        sky130_fd_sc_hd__buf_2
+set slew_margin        10
+set cap_margin         10
+set setup_margin       0.05
+
+# Hold is repaired at both corners with this margin, most of it for
+# the fast corner on sky130
+set hold_margin        0.15
+
+# ------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------
+
+set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size     24
+set clock_cluster_diameter 60
+
+# Delay ahead of the small roots in shift, at most this many cells
+set scan_delay_cell        sky130_fd_sc_hd__clkdlybuf4s50_1
+set scan_delay_limit       12
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Lower layers give up more of their global capacity, because pin
+# access and the rails take a share of met1 and met2 that the global
+# router cannot see
+set route_adjustments  {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
+set antenna_diode      sky130_fd_sc_hd__diode_2
+set antenna_margin     30
+set route_iterations   64
+set fill_cells         {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+                        sky130_fd_sc_hd__fill_1}

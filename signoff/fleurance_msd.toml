@@ -5,10 +5,10 @@
 include = "signoff/fleurance_msd.limits.toml"
 design  = "design.json"
 
-# Placed layout until the routed database exists
 [files]
 synth = "build/flow/synth/fleurance_msd.v"
-def   = "build/flow/place/fleurance_msd.def"
+def   = "build/flow/route/fleurance_msd.def"
+gds   = "build/flow/final/fleurance_msd.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -56,8 +56,90 @@ reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130
 # Scan
 # ------------------------------------------------------------------
 
+# In functional mode scan_en holds the chains still, and the scan pins
+# are timed on clk_core at the same share as in shift
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[inserted]]
 ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Where a chain passes from one clock root into another
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between the last clk_core flop of a scan chain and the first clk_cfg or clk_fs flop"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_cfg_port.port_request", "u_control.u_register_bank.core_ack",
+          "u_output.u_fifo.flushed", "u_output.u_fifo.read_gray", "u_output.u_fifo.write_gray"]
+reason = "register request and acknowledge of the four-phase handshake, the FIFO's flush flag and its Gray pointers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_cfg_port.port_addr", "u_control.u_cfg_port.port_wdata", "u_control.u_cfg_port.port_write"]
+reason = "request fields held stable by the handshake and used in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_register_bank.core_rdata"]
+to     = ["u_control.u_cfg_port.cfg_rdata"]
+reason = "read data held in clk_core until the handshake ends and taken in clk_cfg on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_output.u_fifo.entries"]
+to     = ["u_output.u_fifo.out_data"]
+reason = "FIFO words, read in clk_fs only where the synchronized write pointer shows them written"
+
+# The core reset synchronizer's second stage is released only once the
+# clk_fs side has flushed the FIFO, so its structure is not the plain
+# two-stage chain that the check traces. Its behaviour is tested by the
+# testbench's resets run.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "core reset synchronizer, asserted at once and released on clk_core, whose second stage also waits for the synchronized flush flag"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_output.u_core_sync.first_stage"]
+reason = "the core reset's copy in clk_fs, which empties the FIFO's read side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fs_n"]
+to     = ["u_fs_reset.first_stage", "u_fs_reset.second_stage", "u_fifo_reset.u_sync.first_stage"]
+reason = "clk_fs reset synchronizer and its copy in clk_core for the FIFO's write side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_cfg_n"]
+to     = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
+reason = "clk_cfg reset synchronizer"
+
+# ------------------------------------------------------------------
+# Register names
+# ------------------------------------------------------------------
+
+# Per-channel state is held in unpacked arrays. Synthesis names each
+# element apart (coef[0][0]) while the RTL reader names the array as one
+# vector (coef_all[0]), so these registers find no partner by name. The
+# equivalence run proves the netlist equal to the RTL.
+[[retimed]]
+registers = ["u_correlator.*", "u_tracking.*", "u_frontend.*", "coef_all", "freq_words", "hist_written"]
+reason    = "arrays of per-channel registers are named per element by synthesis and as one vector by the RTL reader; equivalence proves them"
+

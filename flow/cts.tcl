@@ -1,0 +1,236 @@
+# ------------------------------------------------------------------
+# cts.tcl: clock roots, trunk gates, trees and repair
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_db $::env(BUILD_DIR)/place/$::env(DESIGN).odb
+set_mode func
+read_sdc $::env(FUNC_SDC)
+
+# Shift paths get their hold repair with the functional clocks
+unset_case_analysis [get_ports {scan_mode scan_en}]
+
+source $::env(FLOW_DIR)/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+
+set block [ord::get_db_block]
+set size  [expr {double([$block getDbUnitsPerMicron])}]
+
+# ------------------------------------------------------------------
+# Cells swapped for npc.2
+# ------------------------------------------------------------------
+
+# and2_0 breaks npc.2 beside several neighbours on sky130, fill and
+# decap included. and2_1 has its footprint and takes its place.
+foreach {weak strong} $swapped_cells {
+    set master [[ord::get_db] findMaster $strong]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $weak} {
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+    puts "cts: $swapped $weak swapped to $strong"
+}
+
+# Point inside the core next to a pin, with room for a cell
+proc port_point {port} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set box    [[$block findBTerm $port] getBBox]
+    set margin [to_dbu 5.0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+    return [list $x $y]
+}
+
+# ------------------------------------------------------------------
+# Clock muxes at their pins
+# ------------------------------------------------------------------
+
+# Placement pulls each mux between its functional and its scan pin.
+# Each mux is moved to its functional clock's pin instead.
+set muxes {}
+foreach port $scan_roots {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {__mux2_} [[$inst getMaster] getName]]} {
+            lassign [port_point $port] x y
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend muxes $inst
+            puts [format "cts: %-16s at %7.1f %7.1f" [$inst getName] [expr {$x / $size}] [expr {$y / $size}]]
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Regional gates on the trunk
+# ------------------------------------------------------------------
+
+# The trunk runs along the band's middle, at the height of the
+# clk_core pin. Each gate sits on it at the centre of its own sinks,
+# found by following its output net.
+set trunk_y [lindex [port_point [lindex $scan_roots 0]] 1]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {round($sum / $count)}]
+    $inst setLocation $x $trunk_y
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    puts [format "cts: %-16s at %7.1f %7.1f, %d sinks" [$inst getName] [expr {$x / $size}] [expr {$trunk_y / $size}] $count]
+}
+
+detailed_placement
+
+# Held in place for the tree and the repairs
+foreach inst [concat $muxes $gates] {
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Each data port gets a buffer of its own where placement left it
+# wired straight to logic
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_name $port]
+    if {$name in $scan_roots || $name eq "scan_clk"} continue
+    set net [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set label [regsub -all {[][]} $name _]
+            insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+                -buffer_name "${label}_buffer" -net_name "${label}_buffered"
+            puts "cts: buffer added behind $name"
+            break
+        }
+    }
+}
+foreach port [get_ports -filter "direction == output"] {
+    set name [get_name $port]
+    set net [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set label [regsub -all {[][]} $name _]
+            insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+                -buffer_name "${label}_buffer" -net_name "${label}_unbuffered"
+            puts "cts: buffer added ahead of $name"
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf  $clock_root_buffer \
+    -buf_list  $clock_buffers \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+
+# ------------------------------------------------------------------
+# Timing repair with propagated clocks
+# ------------------------------------------------------------------
+
+# The constraints are read again once the tree stands, so that the
+# port budgets count from the tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {scan_mode scan_en}]
+source $::env(FLOW_DIR)/shift.tcl
+source $::env(FLOW_DIR)/rc.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Roots balanced for shift
+# ------------------------------------------------------------------
+
+# The smaller roots have short trees, and in shift their flops would
+# clock long before those of clk_core. Delay cells ahead of their
+# muxes on the scan_clk side bring them level, so that shift paths
+# between roots meet hold without touching functional timing.
+source $::env(FLOW_DIR)/clocks.tcl
+set roots {}
+dict for {region pins} [region_sinks] {
+    set root [expr {$region in [lrange $scan_roots 1 end] ? $region : [lindex $scan_roots 0]}]
+    dict lappend roots $root {*}$pins
+}
+set target [mean_arrival [dict get $roots [lindex $scan_roots 0]] shift_slow]
+foreach mux $muxes port $scan_roots {
+    if {$port eq [lindex $scan_roots 0]} continue
+    set pins [dict get $roots $port]
+    set gap  [expr {$target - [mean_arrival $pins shift_slow]}]
+    set step 0.0
+    set added 0
+    lassign [inst_box $mux] x y
+    while {$gap > $step / 2.0 && $added < $scan_delay_limit} {
+        set cell [insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins [$mux getName]/A1] \
+            -location [list $x $y] -buffer_name "${port}_scan_delay" -net_name "${port}_scan_delay"]
+        set_dont_touch $cell
+        incr added
+        estimate_parasitics -placement
+        set left [expr {$target - [mean_arrival $pins shift_slow]}]
+        set step [expr {$gap - $left}]
+        set gap  $left
+    }
+    puts [format "cts: %-8s %d delay cells ahead of its mux, %.3f ns from clk_core in shift at the slow corner" \
+        $port $added [expr {-$gap}]]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
+detailed_placement
+estimate_parasitics -placement
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+connect_supplies
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/summary.tcl
+
+# ------------------------------------------------------------------
+# Save
+# ------------------------------------------------------------------
+
+write_db  $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN).def
