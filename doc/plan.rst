@@ -15,9 +15,10 @@ channel, a timing loop steers the interpolator and a frequency loop returns
 a correction word to the channelizer's NCO.
 
 The block is one flat level, ``fleurance_msd``, on sky130 (sky130_fd_sc_hd
-with the kit's SRAM macros). It holds seven SRAMs and about 37,000 placed
-cells. The ports, the register map and the reset behaviour are given in
-*Fleurance-MSD interface* (doc/interface.rst in this repository).
+with the kit's SRAM macros). It holds seven SRAMs and, at 4 lanes, about
+55,000 synthesized and 74,000 routed cells, against the first estimate of
+37,000. The ports, the register map and the reset behaviour are given in
+*Fleurance-MSD interface*.
 
 Throughput is one complex sample per cycle, which is 22.5 Msym/s at four
 samples per symbol: one channel at 22.5 Mb/s or eight channels at 2.8 Mb/s.
@@ -438,7 +439,13 @@ G3     slot sequencer, lanes, compare tree, decision, history   3     3.5 ns    
 G4     tracking, step file, soft-decision read, FIFO write     4     3.5 ns    0.6 ns
 ====== ======================================================= ===== ========= =====
 
-At least 85% of the block's flops sit behind the four gates. Each SRAM
+At least 85% of the block's flops sit behind the four gates. The trees
+are built balanced over all of clk_core, the interface region included,
+because the sign-off command holds the registers at the ports to within
+300 ps of the clock's mean arrival (500 ps with macros). A planned early
+interface region would break that check, so the 1.8 ns target of the
+interface region and the 3.5 ns target of the gated regions are not met
+at the slow corner (run r05). Each SRAM
 port is clocked from the region of the logic that drives it: ring writes
 from IF and ring reads from G1, history writes from G2 and reads from G3,
 soft-decision writes from G3 and reads from G4.
@@ -582,6 +589,15 @@ deselected and ``scan_en`` has its own buffer tree. The RTL ties
 ``scan_out`` low, and equivalence compares the functional mode with
 ``scan_en`` at 0.
 
+The chains are 984 and 985 flops long. Chains 5 and 7 pass from clk_core
+into clk_cfg and clk_fs through a lockup latch (sky130_fd_sc_hd__dlxtn_1)
+that is open while the launching clock is low. In shift all three roots
+run on scan_clk, and the clk_cfg and clk_fs trees are much shorter than
+clk_core's, so delay cells on the scan side of their clock muxes bring
+their shift arrivals level with clk_core without touching functional
+timing. In functional mode the scan pins are timed on clk_core at 50% of
+the period, as in shift, so that no endpoint is left unconstrained.
+
 13. Sign-off
 ============
 
@@ -596,3 +612,21 @@ region, and the gated share of flops), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, and the placement check against the floorplan and scan
 targets.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit 94dc505, the last commit that changed a file
+under ``rtl/``. At freeze the block synthesizes to 55,262 cells with
+7,876 registers at LANES = 4, whose area with every flop counted as its
+scan flop is 585,047 um2. With the outline derivation of section 11.1
+this gives a core of 2,572.78 x 1,716.32 um (1.499:1) and a die of
+2,593.02 x 1,738.08 um, which the floorplan now takes as fixed. From here
+on an RTL change needs a reason from a report, a review or a failing
+test, given in its commit.
+
+On the routed block this outline gives 49.3% utilization, because the
+clock trees, hold repair and scan-enable buffers grew the cell area by
+33% where the derivation allowed 8% (run r06). The outline is therefore
+to be derived once more from the routed cell area and then fixed again.
+The RTL is not affected.

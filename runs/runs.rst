@@ -10,7 +10,10 @@ the commit it was made from. Slacks are at ss_100C_1v60 with 5% OCV and
 the specification's uncertainty. Before the clock tree, clocks are ideal
 with the planned insertion delays (1.8 ns in the interface region, 3.5 ns
 in the gated regions), so hold figures before the tree are not final.
-Overflow and DRC counts need routing and are not yet measured (n/m).
+Overflow and DRC counts need routing and are not measured (n/m) before
+it. From run r05 on, slacks come from extracted parasitics and hold is
+the worst of ss and ff; overflow counts edges without a free track, and
+DRC counts router markers (r05) and the kit's DRC deck (r06).
 
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 run   commit    stage reached  LANES cells   WNS (ns) TNS (ns) hold WNS overflow DRC   area
@@ -20,6 +23,8 @@ r01   4f8af49   synthesis      4     56,672  n/m      n/m      n/m      n/m     
 r02   4f8af49   placement      8     n/m     -1.241   -1.241   -1.389   n/m      n/m   46.0% of 4.55 mm2 core
 r02   b079929   placement      8     70,972  +0.293   0.000    -1.268   n/m      n/m   46.01% of 4.546 mm2 core
 r03   98e126a   placement      4     64,332  +0.101   0.000    -1.279   n/m      n/m   45.99% of 4.416 mm2 core
+r05   2287171   routing        4     73,724  +0.427   0.000    +0.105   0        0     781,468 um2 cells
+r06   2287171   sign-off       4     73,731  +0.472   0.000    +0.136   0        0     49.32% of 4.416 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -34,3 +39,8 @@ placement count placed standard cells without taps and macros.
   first placement.
 * ``r03_placement.rst``: placement at LANES = 4.
 * ``r04_testbench.rst``: mutants, coverage and the read-port assertions.
+* ``r05_trees_and_routing.rst``: clock trees, routing, GDS and the
+  insertion-delay attempts.
+* ``r06_signoff.rst``: the whole sign-off run.
+* ``r07_chain_order.rst``: a trial of the scan chain order for the
+  crossings at the scan outputs.
