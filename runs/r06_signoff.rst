@@ -4,7 +4,10 @@ r06: whole sign-off run
 
 The sign-off command ran every check in both modes on the routed
 database and GDS of commit 2287171 (the routing of run r05), in 66
-minutes with 4 cores. It passed 28 checks and failed one. The verdict
+minutes with 4 cores. It read a copy of the committed configuration that
+differs only in pointing at a snapshot of the routed DEF, GDS, netlist
+and SRAM views, taken so that later builds could not change them under
+the run. It passed 28 checks and failed one. The verdict
 lines are below.
 
 .. code-block:: text

@@ -2,6 +2,8 @@
 # scan_chain_cut.sed: first SCD of chain 3 left open
 # ------------------------------------------------------------------
 
-# The first flop of chain 3 loses its scan input, so the chain shifts
+# Chain 3 loses its scan input after the port buffer, where repair may
+# have put another buffer ahead of the first flop, so the chain shifts
 # only unknown values from there on.
 s/\.SCD(scan_in_buffered_3)/.SCD()/
+s/\.A(scan_in_buffered_3)/.A()/
