@@ -82,13 +82,13 @@ $(ROUTED_RPT): $(SUMS)/report.sum
 
 # The checker refuses linked paths and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level below
-EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_DIR = $(realpath $(BUILD))/equivalence
 comma  := ,
 nothing :=
 space  := $(nothing) $(nothing)
 EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(abspath $(lib))')))
 
-eqcheck: $(PLACED)
+equivalence: $(PLACED)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    $(foreach parameter,$(PARAMETERS),-G $(parameter)) \
