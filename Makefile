@@ -57,7 +57,7 @@ export SLOW_LIBS FAST_LIBS SRAM_LEFS RULES_SLOW RULES_FAST
 export FLOW_DIR := $(CURDIR)/flow
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
-        picture routed-picture early eqcheck check-floorplan check-floorplan-fails \
+        picture routed-picture early equivalence check-floorplan check-floorplan-fails \
         lanes-check function ci signoff clean FORCE
 
 all: timing check-floorplan
@@ -212,7 +212,7 @@ check-floorplan-fails: $(SRAM_LEFS)
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: function lanes-check place eqcheck early check-floorplan check-floorplan-fails
+ci: function lanes-check place equivalence early check-floorplan check-floorplan-fails
 
 # ------------------------------------------------------------------
 # Sign-off

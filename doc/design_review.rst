@@ -43,7 +43,7 @@ R10  register writes meeting traffic had no         medium   event wins over cle
      outcome                                                 while disabled, enable clears the channel
 R11  5 to 7 lanes cannot keep throughput in         medium   LANES takes 4 or 8 only, other values stop        ``make lanes-check``
      proportion                                              elaboration
-R12  scan outputs tied low against equivalence      low      scan ports listed as inserted, scan_en held at 0  equivalence run (``make eqcheck``)
+R12  scan outputs tied low against equivalence      low      scan ports listed as inserted, scan_en held at 0  equivalence run (``make equivalence``)
 R13  history banks too slow with eight channels     high     decided words kept per channel                    ``workload``, cycles per symbol
 R14  correlator and lane estimates too low          medium   estimates raised, LANES set after first           run r01
                                                              synthesis, outline from measured area
