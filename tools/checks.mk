@@ -16,8 +16,8 @@ checks-fails: clock-report-fails scan-shift-fails reset-x-fails
 # Clock report
 # ------------------------------------------------------------------
 
-CLOCK_DB     ?= $(TREE)
-CLOCK_SPEF   ?=
+CLOCK_DB     ?= $(FINAL)
+CLOCK_SPEF   ?= slow=$(BUILD)/eco/slow.spef fast=$(BUILD)/eco/fast.spef
 CLOCK_PLACED ?= $(PLACED)
 TRIAL_DB     := $(CHECKS_DIR)/trial/$(DESIGN).odb
 CASES_DIR    := $(CHECKS_DIR)/cases
@@ -65,7 +65,7 @@ clock-report-fails: $(CLOCK_PLACED) $(TRIAL_DB) tests/cases/clock_flop_ungated.t
 # Scan shift
 # ------------------------------------------------------------------
 
-SCAN_NETLIST ?= $(ROUTED_V)
+SCAN_NETLIST ?= $(FINAL_V)
 SCAN_CUT     := $(CHECKS_DIR)/scan_cut/$(DESIGN).v
 
 # $(1) netlist, $(2) log. Every scan flop of the netlist must sit on

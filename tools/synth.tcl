@@ -34,7 +34,10 @@ set_dont_use {
 foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# Bits of unpacked arrays are named as the sign-off RTL reader names
+# them, counted over the whole array and memories by word, so that
+# every register finds its partner by name
+read_rtl -arrays bits -top $top {*}$::env(SYNTH_RTL)
 
 # Registers pair by name with the RTL, so the sign-off register
 # check and equivalence can follow them

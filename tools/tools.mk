@@ -76,6 +76,11 @@ $(ROUTED_RPT): $(SUMS)/report.sum
 	$(call layout_stage,report)
 	@cat $@
 
+$(FINAL) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) &: $(SUMS)/eco.sum
+	$(call layout_stage,eco)
+	@grep -h "^eco:" $(BUILD)/eco/eco.log
+	@cat $(BUILD)/eco/summary.rpt
+
 # ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
@@ -90,7 +95,7 @@ EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'
 
 equivalence: $(PLACED)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(SYNTHESIS) ref --names slang --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	    $(foreach parameter,$(PARAMETERS),-G $(parameter)) \
 	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1
 	sed -e '/^ *scan_out,$$/d' \
