@@ -48,6 +48,10 @@ ROUTED     := $(BUILD)/route/$(DESIGN).odb
 ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
 ROUTED_V   := $(BUILD)/route/$(DESIGN).v
 ROUTED_RPT := $(BUILD)/report/summary.rpt
+FINAL      := $(BUILD)/eco/$(DESIGN).odb
+FINAL_DEF  := $(BUILD)/eco/$(DESIGN).def
+FINAL_V    := $(BUILD)/eco/$(DESIGN).v
+FINAL_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/fast.spef
 GDS        := $(BUILD)/final/$(DESIGN).gds
 PICTURE    := doc/layout_placed.png
 ROUTED_PICTURE := doc/layout.png
@@ -57,8 +61,8 @@ export SLOW_LIBS FAST_LIBS SRAM_LEFS RULES_SLOW RULES_FAST
 export FLOW_DIR := $(CURDIR)/flow
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
-        picture routed-picture early equivalence check-floorplan check-floorplan-fails \
-        lanes-check function ci signoff clean FORCE
+        eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
+        lanes-check function ci signoff handoff clean FORCE
 
 all: timing check-floorplan
 
@@ -73,6 +77,7 @@ cts: $(TREE)
 groute: $(GROUTED)
 route: $(ROUTED)
 report: $(ROUTED_RPT)
+eco: $(FINAL)
 gds: $(GDS)
 
 # ------------------------------------------------------------------
@@ -99,7 +104,7 @@ $(SUMS)/pdn.sum: $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/settings.tcl FOR
 $(SUMS)/scan.sum: $(GRID) flow/scan.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 
-$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/stitch.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/stitch.tcl flow/pins.tcl flow/clocks.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(call content_sum,)
 
 $(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) flow/timing.tcl flow/settings.tcl FORCE
@@ -108,7 +113,7 @@ $(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) flow/timing.tcl flow/sett
 LATE_STAGE := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS) flow/corners.tcl flow/shift.tcl \
               flow/rc.tcl flow/clocks.tcl flow/summary.tcl flow/common.tcl flow/settings.tcl
 
-$(SUMS)/cts.sum: $(PLACED) $(LATE_STAGE) flow/cts.tcl FORCE
+$(SUMS)/cts.sum: $(PLACED) $(LATE_STAGE) flow/cts.tcl flow/tree.tcl FORCE
 	$(call content_sum,)
 
 $(SUMS)/groute.sum: $(TREE) $(LATE_STAGE) flow/groute.tcl FORCE
@@ -118,6 +123,9 @@ $(SUMS)/route.sum: $(GROUTED) $(LATE_STAGE) flow/route.tcl FORCE
 	$(call content_sum,)
 
 $(SUMS)/report.sum: $(ROUTED) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) flow/report.tcl FORCE
+	$(call content_sum,)
+
+$(SUMS)/eco.sum: $(ROUTED) $(ROUTED_RPT) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) flow/eco.tcl FORCE
 	$(call content_sum,)
 
 FORCE:
@@ -143,6 +151,8 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/handoff.mk
+include tools/growth.mk
 
 # ------------------------------------------------------------------
 # GDS
@@ -152,9 +162,9 @@ PYTHON    ?= python3
 CELL_GDS  := $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS  := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(GDS): $(ROUTED_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
+$(GDS): $(FINAL_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
 	@mkdir -p $(@D)
-	$(PYTHON) flow/gds.py --def $(ROUTED_DEF) --top $(DESIGN) \
+	$(PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) \
 	    --tech $(PLATFORM_DIR)/sky130hd.lyt --work $(@D) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 	    --gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds)) \
@@ -173,8 +183,8 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
 
-$(ROUTED_PICTURE): $(ROUTED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(ROUTED_DEF) \
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(FINAL_DEF) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	convert $@ -resize 1000x -colors 16 PNG8:$@
 
@@ -192,8 +202,14 @@ function:
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
                    --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
+# Utilization is the routed block's, since the trees and repairs add
+# about a quarter to the placed cell area
 check-floorplan: $(PLACED_DEF)
-	$(CHECK_FLOORPLAN) $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) --only pins --only macros --only scan --only layers --only placement $(PLACED_DEF)
+	@echo "check-floorplan: utilization left to check-utilization on the routed block"
+
+check-utilization: $(FINAL_DEF)
+	$(CHECK_FLOORPLAN) --only utilization $(FINAL_DEF)
 
 # A pin moved to the wrong edge must be refused, and the same case
 # with the pin on its own edge must pass
@@ -225,7 +241,7 @@ signoff:
 	@status=0; \
 	$(MAKE) gds report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
-	$(MAKE) checks check-floorplan || status=1; \
+	$(MAKE) checks check-floorplan check-utilization || status=1; \
 	exit $$status
 
 clean:

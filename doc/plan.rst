@@ -439,16 +439,71 @@ G3     slot sequencer, lanes, compare tree, decision, history   3     3.5 ns    
 G4     tracking, step file, soft-decision read, FIFO write     4     3.5 ns    0.6 ns
 ====== ======================================================= ===== ========= =====
 
-At least 85% of the block's flops sit behind the four gates. The trees
-are built balanced over all of clk_core, the interface region included,
-because the sign-off command holds the registers at the ports to within
-300 ps of the clock's mean arrival (500 ps with macros). A planned early
-interface region would break that check, so the 1.8 ns target of the
-interface region and the 3.5 ns target of the gated regions are not met
-at the slow corner (run r05). Each SRAM
+At least 85% of the block's flops sit behind the four gates. Each SRAM
 port is clocked from the region of the logic that drives it: ring writes
 from IF and ring reads from G1, history writes from G2 and reads from G3,
 soft-decision writes from G3 and reads from G4.
+
+8.1 Tree structure
+------------------
+
+The clk_core tree is built by the flow's own script, not by the tree
+builder, so that every stage is placed on purpose. At ss_100C_1v60 a
+sky130_fd_sc_hd__clkbuf_16 stage costs about 0.3 ns plus 1 ns for every
+picofarad that it drives, and a wire costs about 0.27 fF/um, so a stage
+that drives 400 um of spread wire costs about 0.4 ns more than one that
+drives a short wire. The gate (sdlclkp_4) is the weakest stage. The
+structure therefore keeps every weak driver on a short wire and gives
+every long wire a clkbuf_16 of its own. The stages are listed in the
+following table.
+
+========== ================================================ ===============
+stage      placement and load                               regions
+========== ================================================ ===============
+mux        sky130_fd_sc_hd__mux2_8 at the clk_core pin,      all
+           driving buffers beside it only
+trunk      one clkbuf_16 beside the mux for each gate,       G1 to G4
+           driving the wire to that gate (twice the width
+           and spacing of the layer)
+gate       at the centroid of its region's sinks             G1 to G4
+root       clkbuf_16 beside the gate, at most 8 branches     G1 to G4
+branch     clkbuf_16 beside its driver, at most 3 leaves,    all
+           or one SRAM pin
+leaf       clkbuf_16 at the centre of at most 20 flops       all
+           within 100 um
+========== ================================================ ===============
+
+The interface region has no trunk, gate or root: the mux drives its
+branches directly, so its flops see the mux, a branch and a leaf. A gated
+flop sees the mux, the trunk, the gate, a root, a branch and a leaf. The
+tracking and output region G4 has a small second cluster (the output
+logic and the FIFO's write side, about 190 flops) about 1,000 um east of
+its centroid. Leaves further than 600 um from their gate hang on branches
+that the gate drives directly, in place of a root, because the long wire
+makes such a branch as slow as a root and a branch together. The clk_cfg
+and clk_fs roots get the same leaves and branches below their muxes.
+
+The interface region is held in a box of 300 x 400 um at the west end of
+the band around the clk_core pin during global placement, so that its
+tree stays short. It is therefore clocked about 1.7 ns ahead of the gated
+regions, as the clock plan places it. The sign-off command holds port
+registers to within 500 ps of the clock's mean arrival (the block has
+macros), and lists the west port registers as clocked apart for pin
+timing, with the plan's reason. Their budgets are still timed against the
+mean arrival. The early launch costs hold on the frequency word outputs,
+which the repair closes with delay cells, and the sample bus into G1 and
+the register writes into the gated regions gain hold risk, which the
+repair closes in the same way. The correction bus from G4 into the west
+output register loses the 1.7 ns of setup, against a full cycle.
+
+The scan ports are timed on clk_core at its mean arrival, so every chain
+starts and ends on a gated flop (section 12), whose arrival lies within
+500 ps of the mean. The regions are not balanced against one another
+beyond that: delay cells that brought them level moved the means by
+0.5 ns a cell and broke the insertion target (run r10).
+
+8.2 Gate enables
+----------------
 
 Each enable is computed by a flop in the interface region, so no region
 can gate off its own enable, and every enable is timed with propagated
@@ -520,54 +575,66 @@ deadlock.
 ------------
 
 The SRAMs are 479.78 x 397.50 um (256x32) and 455.30 x 446.46 um
-(1024x8), 1.348 mm2 together. Utilization is standard cells, taps and
-macros over the core area, with a target of 46%. The core area follows
-from the synthesized cell area with every flop counted at its scan
-flop's size, plus 8% for the buffers and upsizing that timing-driven
-placement adds. Taps fill a share t of the rows and do not lie under the
-macros, so
+(1024x8), 1.348 mm2 together. Utilization is standard cells, diodes,
+taps and macros over the core area, with a target of 46%, and is
+measured on the routed block. The trial outline was derived from the
+synthesized cell area with 8% added for placement. The first full pass
+(run r06) showed that the routed block holds a third more cell area than
+the scan netlist, so the outline was fixed at RTL freeze from the routed
+area of that pass, as shown in the following table.
 
-.. code-block:: text
+================================== ===================
+item                               value
+================================== ===================
+routed cell area (run r06)         781,486 um2
+taps                               48,794 um2
+SRAMs                              1,347,549 um2
+core at 46%                        4.734 mm2
+core, 1.5:1, whole sites and rows  2,668.00 x 1,778.88 um (4.746 mm2)
+die (10 um margin)                 2,688.24 x 1,800.64 um (4.841 mm2)
+================================== ===================
 
-   core area = (1.08 * cells + (1 - t) * macros) / (0.46 - t)
-
-The outline is 1.5:1, wide, rounded to whole sites and rows. The first
-synthesis at LANES = 4 gave the figures of the following table (run r03).
-
-=============================== =======================
-item                            value
-=============================== =======================
-cell area, scan flops in        585,446 um2
-tap share t                     0.0164
-core area                       4.416 mm2
-core                            2,572.78 x 1,716.32 um
-die (10 um margin)              2,593.02 x 1,738.08 um
-utilization after placement     45.99%
-=============================== =======================
-
-The plan's estimate of about 0.41 mm2 of cells (2,420 x 1,610 um) was
-low, because the block holds about 55,000 cells at 4 lanes. The outline is
-fixed at RTL freeze from the measured cell area.
+The die area and aspect ratio are held by the sign-off command as goals
+(4.80 to 4.87 mm2, 1.48 to 1.52). The growth from the scan netlist to
+the routed block is accounted by class in run r11.
 
 11.2 Macros and band
 --------------------
 
 The SRAMs sit in two rows along the north and south edges, with a band of
-logic between them, about 765 um high under the soft-decision memory and
-815 um elsewhere. The north row holds ring 0, history
+logic between them, about 835 um high under the soft-decision memory and
+884 um elsewhere. The north row holds ring 0, history
 banks 0 and 1 and the soft-decision memory. The south row holds ring 1 and
 history banks 2 and 3. Each SRAM's read port (port 1) faces the band: the
 north row is mirrored (MX) and the south row is upright (R0). The write
 ports face the die edge and are reached through a 50 um channel along each
 edge and 60 um gaps between macros. The rings sit at the west end, next to
-the interface that writes them.
+the interface that writes them. All positions, the band and the pin
+regions are found from the outline and the macro sizes by the floorplan
+script.
 
 Logic runs west to east through the band in data-flow order: west
 interface, interpolator, correlators with tracking to their south, metric
-lanes between the history banks, compare tree and decision, output logic
-under the soft-decision memory, and the FIFO at the east edge beside
-clk_fs. The register port and scan pins are on the east third of the south
-edge, where no macro sits.
+lanes between the history banks, compare tree and decision, and output
+logic under the soft-decision memory with the FIFO beside it. The
+register port and scan pins are on the east third of the south edge,
+where no macro sits.
+
+The north row ends at x = 2,125 um and the south row at 1,609 um, so two
+areas hold no macro: the east end of the die beyond the north row (about
+540 x 1,760 um) and the south-east corner beyond the south row (about
+1,060 x 460 um). They are used as follows. The register port's clk_cfg
+flops are held at its pins in the south-east corner during global
+placement, so that its tree is short and the long wires are the
+handshake's crossings, which are bounded by a period. The interface
+region's flops are held in a box at the west end of the band (section
+8.1). The east end is left without logic on purpose. The FIFO is not held
+at the east edge, because held there it drew the tracking and output
+region out to twice its span and broke its insertion target (run r10),
+and a lower placement density that spread the band into the east end
+would lengthen every gated region's tree in the same way. The band's
+tightest global-route edge is at 103% of what detailed routing can fill,
+with no edge short of tracks, so the band needs no relief there.
 
 11.3 Routing and power
 ----------------------
@@ -612,6 +679,22 @@ region, and the gated share of flops), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, and the placement check against the floorplan and scan
 targets.
+
+The testbench follows the history banks and the slot sequencer cycle by
+cycle from the frequency words, so it predicts every symbol that a full
+history drops and compares the decisions above the accepted rate as well.
+The prediction uses two offsets of the RTL that this specification does
+not give: the written count and the window index take effect two cycles
+after the history write and the slot start. The decision feedback is
+measured as the spacing of one channel's decisions at the east port while
+its windows follow in consecutive slots. It is checked against one symbol
+at full rate, which is 4 cycles with 8 lanes and 8 cycles with 4 lanes.
+The loop inside the lanes cannot be seen at the ports, so the figure
+bounds the feedback and does not count its stages. A read-side reset may
+lose a decision that leaves a soft-decision ring in its first two clk_core
+cycles, which the interface counts as in transit, so the testbench cannot
+tell whether the clk_core side of the FIFO is emptied at once or two
+cycles later.
 
 14. RTL freeze
 ==============

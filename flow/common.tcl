@@ -58,6 +58,26 @@ proc inst_box {inst} {
                  [expr {[$box xMax] / $size}] [expr {[$box yMax] / $size}]]
 }
 
+# Lower and upper edge of the band between the SRAM rows, with halos
+proc band_limits {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set top   [expr {[$die yMax] / double([dbu])}]
+    set low   0.0
+    set high  $top
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [inst_box $inst] x0 y0 x1 y1
+        if {$y0 > $top / 2} {
+            set high [expr {min($high, $y0 - $macro_halo)}]
+        } else {
+            set low [expr {max($low, $y1 + $macro_halo)}]
+        }
+    }
+    return [list $low $high]
+}
+
 proc soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]

@@ -55,12 +55,14 @@ proc port_point {port} {
 # ------------------------------------------------------------------
 
 # Placement pulls each mux between its functional and its scan pin.
-# Each mux is moved to its functional clock's pin instead.
+# Each mux is moved to its functional clock's pin instead, and gets
+# the strongest mux, since it drives the first stage of its tree.
 set muxes {}
 foreach port $scan_roots {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set inst [$iterm getInst]
         if {[regexp {__mux2_} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_mux_master]
             lassign [port_point $port] x y
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -71,30 +73,35 @@ foreach port $scan_roots {
 }
 
 # ------------------------------------------------------------------
-# Regional gates on the trunk
+# Regional gates
 # ------------------------------------------------------------------
 
-# The trunk runs along the band's middle, at the height of the
-# clk_core pin. Each gate sits on it at the centre of its own sinks,
-# found by following its output net.
-set trunk_y [lindex [port_point [lindex $scan_roots 0]] 1]
+# Each gate sits at the centroid of its own sinks, found by following
+# its output net, but no further east of the clk_core mux than one
+# trunk buffer can drive within the slew limit at the slow corner. The tracking and output region has a small second
+# cluster, the output logic, which its tree reaches on branches that
+# hang on the gate directly.
 set gates {}
 foreach inst [$block getInsts] {
     if {![regexp {__s?dlclkp_} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
-    set sum 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     set count 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set box [[$iterm getInst] getBBox]
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         incr count
     }
-    set x [expr {round($sum / $count)}]
-    $inst setLocation $x $trunk_y
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    set x [expr {min($x, round(([lindex [inst_box [lindex $muxes 0]] 0] + $trunk_reach) * $size))}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend gates $inst
-    puts [format "cts: %-16s at %7.1f %7.1f, %d sinks" [$inst getName] [expr {$x / $size}] [expr {$trunk_y / $size}] $count]
+    puts [format "cts: %-16s at %7.1f %7.1f, %d sinks" [$inst getName] [expr {$x / $size}] [expr {$y / $size}] $count]
 }
 
 detailed_placement
@@ -137,6 +144,18 @@ foreach port [get_ports -filter "direction == output"] {
     }
 }
 
+# The buffer at each data port is kept through every later repair,
+# which would otherwise fold it into the logic behind it
+foreach port [get_ports -filter "direction != inout"] {
+    set name [get_name $port]
+    if {$name in $scan_roots || $name eq "scan_clk"} continue
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+            set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+    }
+}
+
 # ------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------
@@ -146,19 +165,73 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # ------------------------------------------------------------------
-# Trees
+# Interface tap and trunk
 # ------------------------------------------------------------------
 
-clock_tree_synthesis \
-    -root_buf  $clock_root_buffer \
-    -buf_list  $clock_buffers \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+# The clk_core mux drives the interface region's branches and two
+# trunk drivers, west and east, all beside it. The interface region is
+# thereby clocked ahead of the gated regions, which add the trunk and
+# their gate.
+source $::env(FLOW_DIR)/tree.tcl
 
+set core_mux   [lindex $muxes 0]
+set root_net   [[$core_mux findITerm X] getNet]
+set root_point [inst_point $core_mux]
+set gate_names [lmap gate $gates {$gate getName}]
+set interface_pins {}
+set gate_entries   {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getInst] getName] in $gate_names} {
+        lappend gate_entries [concat [list $pin] [sink_point $iterm]]
+    } else {
+        lappend interface_pins $pin
+    }
+}
+set branches [build_star $root_net $interface_pins clock_interface $clock_leaf_size $clock_branch_leaves 0 \
+    $clock_tree_buffer $root_point $clock_branch_reach $clock_relay_distance]
+puts "cts: interface region, $branches branches at the mux"
+
+# One trunk driver for each gate keeps each driver's wire to one gate
+set trunks [buffer_groups [bisect $gate_entries 1] $clock_root_buffer clock_trunk $root_point $clock_branch_reach]
+
+# The trunk crosses the die, so it is routed at twice the width and
+# spacing of the layers
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach entry $trunks {
+    set driver [$block findInst [file dirname [lindex $entry 0]]]
+    assign_ndr -ndr clock_trunk -net [[[$driver findITerm X] getNet] getName]
+}
+
+# ------------------------------------------------------------------
+# Regional trees
+# ------------------------------------------------------------------
+
+# Each gate drives its branches from beside it, and each branch the
+# leaves of one part of the region. Every gated region thus has the
+# same three stages from the trunk.
+foreach gate $gates {
+    regexp {u_gate(\d+)} [$gate getName] -> number
+    set roots [build_star [[$gate findITerm GCLK] getNet] {} clock_gate$number $clock_leaf_size \
+        $clock_branch_leaves $clock_root_branches $clock_tree_buffer [inst_point $gate] $clock_branch_reach \
+        $clock_relay_distance]
+    puts "cts: [$gate getName], $roots roots"
+}
+
+# The clk_cfg and clk_fs roots are small and get the same star from
+# their muxes
+foreach mux [lrange $muxes 1 end] port [lrange $scan_roots 1 end] {
+    set branches [build_star [[$mux findITerm X] getNet] {} clock_$port $clock_leaf_size \
+        $clock_branch_leaves 0 $clock_tree_buffer [inst_point $mux] $clock_branch_reach $clock_relay_distance]
+    puts "cts: $port, $branches branches"
+}
+
+set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding
 detailed_placement
 
-report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+detailed_placement
 
 # ------------------------------------------------------------------
 # Timing repair with propagated clocks
@@ -214,7 +287,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

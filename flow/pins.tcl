@@ -9,17 +9,7 @@ set die_x1 [expr {[$die xMax] / $size}]
 set die_y1 [expr {[$die yMax] / $size}]
 
 # The band between the SRAM rows takes the west and east pins
-set band_y0 0.0
-set band_y1 $die_y1
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lassign [inst_box $inst] x0 y0 x1 y1
-    if {$y0 > $die_y1 / 2} {
-        set band_y1 [expr {min($band_y1, $y0 - $macro_halo)}]
-    } else {
-        set band_y0 [expr {max($band_y0, $y1 + $macro_halo)}]
-    }
-}
+lassign [band_limits] band_y0 band_y1
 # Clock pins sit on a met3 track (offset 0.34, pitch 0.68)
 set band_middle [expr {0.68 * round(($band_y0 + $band_y1) / 2.0 / 0.68) + 0.34}]
 

@@ -11,12 +11,10 @@ set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance       14
 set target_utilization 0.46
 
-# Core outline frozen with the RTL, from the cell area measured then
-set frozen_core        {2572.78 1716.32}
-
-# Timing-driven placement adds buffers and upsizes cells by about 8%
-# of the cell area, and the outline leaves room for that at the target
-set place_growth       0.08
+# Core outline fixed at RTL freeze from the routed cell area of the
+# first full pass. The growth below only serves the area report.
+set frozen_core        {2668.00 1778.88}
+set place_growth       0.33
 set aspect_ratio       1.5
 set core_margin        10.0
 set edge_channel       50.0
@@ -66,6 +64,12 @@ set clock_layers       met3-met4
 set place_density      0.60
 set place_padding      1
 
+# Boxes that hold the flops of the early interface tap and of the
+# register port by their pins, width and height
+set interface_box      {300.0 400.0}
+set register_port_box  {400.0 300.0}
+set clock_keepout      {40.0 80.0}
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
@@ -102,14 +106,30 @@ set setup_margin       0.05
 # the fast corner on sky130
 set hold_margin        0.15
 
+# The ECO stage repairs what sign-off would fail, with a little hold
+# margin for the difference between the flow's extraction and its own
+set eco_setup_margin   0.0
+set eco_hold_margin    0.02
+
 # ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
 
 set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
-set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_cluster_size     24
-set clock_cluster_diameter 60
+set clock_tree_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_mux_master       sky130_fd_sc_hd__mux2_8
+set clock_leaf_size        20
+set clock_leaf_span        100.0
+set clock_branch_leaves    3
+set clock_root_branches    8
+set clock_branch_reach     20.0
+set clock_relay_distance   600.0
+
+# Longest trunk from the clk_core mux to a gate, which a clkbuf_16
+# drives within 90% of the 0.75 ns slew limit at the slow corner
+set trunk_reach            1400.0
+set clock_relay_span       300.0
+
 
 # Delay ahead of the small roots in shift, at most this many cells
 set scan_delay_cell        sky130_fd_sc_hd__clkdlybuf4s50_1

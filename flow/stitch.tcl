@@ -49,6 +49,10 @@ foreach port $scan_roots {
             dict set seen [$inst getName] 1
             if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
                 dict lappend roots "$port [expr {$gated ? "gated" : "root"}]" $inst
+                set flop_root([$inst getName]) $port
+                if {$gated} {
+                    set gated_flop([$inst getName]) 1
+                }
             } elseif {[regexp {__s?dlclkp_} $master]} {
                 lappend nets [output_net $inst] 1
             } elseif {[regexp {__(clk)?(buf|inv|mux2)} $master] && [output_net $inst] ne "NULL"} {
@@ -78,19 +82,15 @@ if {$traced != $flop_count} {
 # ------------------------------------------------------------------
 
 # Chains take equal shares of the flops. The main root is cut into
-# strips along x, and each smaller root is appended, behind a lockup
-# latch, to the chain whose strip holds its centre.
+# strips along x, and each smaller root goes to the chain whose strip
+# holds its centre.
 set main_root   [lindex $scan_roots 0]
 set main_flops  {}
 dict for {key flops} $roots {
-    lassign $key port kind
-    if {$port eq $main_root} {
+    if {[lindex $key 0] eq $main_root} {
         foreach inst $flops {
             lassign [inst_center $inst] x y
             lappend main_flops [list $inst $x $y]
-            if {$kind eq "gated"} {
-                set gated_flop([$inst getName]) 1
-            }
         }
     }
 }
@@ -130,8 +130,7 @@ foreach port [lrange $scan_roots 1 end] {
 # Order along each chain
 # ------------------------------------------------------------------
 
-# Serpentine over bins of rows, starting at the end nearer to where
-# the previous part of the chain stopped
+# Serpentine over bins of rows, from the bottom or the top bin
 proc serpentine {entries pitch from_top} {
     if {![llength $entries]} {
         return {}
@@ -172,48 +171,82 @@ proc keep_off_ends {order} {
     return $order
 }
 
-proc ends_high {inst} {
-    global band_middle
-    return [expr {[lindex [inst_center $inst] 1] > $band_middle}]
+proc distance {from to} {
+    lassign [inst_center $from] x0 y0
+    lassign [inst_center $to] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
-set band_middle [expr {([lindex [lsort -real -index 2 $main_flops] 0 2] + [lindex [lsort -real -index 2 $main_flops] end 2]) / 2.0}]
+proc path_length {order} {
+    set length 0.0
+    foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+        set length [expr {$length + [distance $from $to]}]
+    }
+    return $length
+}
 
+# Both ends of a chain are gated flops, because the scan ports are timed
+# against the mean clk_core arrival, which the ungated flops and the
+# smaller roots miss. The gated flops run up the west half of the strip
+# and back down its east half, so both ends lie near the scan pins. The
+# ungated flops, then the smaller root, go in as one detour where it
+# adds the least wire.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set count [lindex $chain_lengths $chain]
     set other {}
     if {[dict exists $foreign $chain]} {
-        lassign [dict get $foreign $chain] other_root other
+        set other [lindex [dict get $foreign $chain] 1]
         set count [expr {$count - [llength $other]}]
     }
     set strip [lrange $main_flops $start [expr {$start + $count - 1}]]
     incr start $count
 
-    # Gated flops come ahead of the ungated ones, so that no chain steps
-    # from the ungated root into a gated region, which may be clocked
-    # later
-    set early {}
-    set late  {}
+    set gated   {}
+    set ungated {}
     foreach entry $strip {
         if {[info exists gated_flop([[lindex $entry 0] getName])]} {
-            lappend late $entry
+            lappend gated $entry
         } else {
-            lappend early $entry
+            lappend ungated $entry
         }
     }
-    set order [serpentine $late $scan_row_pitch 0]
-    set from_top [expr {[llength $order] ? [ends_high [lindex $order end]] : 0}]
-    lappend order {*}[serpentine $early $scan_row_pitch $from_top]
-    set order [keep_off_ends $order]
-
-    set tail {}
-    if {[llength $other]} {
-        set entries [lmap inst $other {concat $inst [inst_center $inst]}]
-        set tail [keep_off_ends [serpentine $entries $scan_row_pitch [ends_high [lindex $order end]]]]
+    if {[llength $gated] < 2} {
+        error "stitch: chain $chain holds [llength $gated] gated flops, too few for both ends"
     }
-    lappend chains [list $order $tail]
+
+    set half  [expr {[llength $gated] / 2}]
+    set up    [keep_off_ends [serpentine [lrange $gated 0 [expr {$half - 1}]] $scan_row_pitch 0]]
+    set down  [keep_off_ends [serpentine [lrange $gated $half end] $scan_row_pitch 1]]
+    set spine [concat $up $down]
+
+    set other_entries [lmap inst $other {concat $inst [inst_center $inst]}]
+    if {![llength $ungated] && ![llength $other]} {
+        lappend chains $spine
+        continue
+    }
+    set best {}
+    foreach ungated_from_top {0 1} {
+        foreach other_from_top {0 1} {
+            set first  [keep_off_ends [serpentine $ungated $scan_row_pitch $ungated_from_top]]
+            set second [keep_off_ends [serpentine $other_entries $scan_row_pitch $other_from_top]]
+            set detour [concat $first $second]
+            set inner  [path_length $detour]
+            for {set index 1} {$index < [llength $spine]} {incr index} {
+                set before [lindex $spine [expr {$index - 1}]]
+                if {[is_first_stage $before]} continue
+                set after [lindex $spine $index]
+                set cost [expr {$inner + [distance $before [lindex $detour 0]] +
+                                [distance [lindex $detour end] $after] - [distance $before $after]}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $index $detour]
+                }
+            }
+        }
+    }
+    lassign $best cost index detour
+    lappend chains [concat [lrange $spine 0 [expr {$index - 1}]] $detour [lrange $spine $index end]]
 }
 
 # ------------------------------------------------------------------
@@ -274,10 +307,51 @@ proc drop_unread {inst} {
     }
 }
 
+proc clean_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# Clock net of a flop, with its driver and root
+proc clock_label {inst} {
+    global flop_root gated_flop
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+        }
+    }
+    set kind [expr {[info exists gated_flop([$inst getName])] ? "gated" : "root"}]
+    return "[$net getName] ($flop_root([$inst getName]) $kind, $driver)"
+}
+
+# A lockup latch goes wherever the chain changes root, and where it
+# steps from the ungated part of a root into a gated region, which is
+# clocked later
+proc needs_lockup {from to} {
+    global flop_root gated_flop
+    set from_name [$from getName]
+    set to_name   [$to getName]
+    if {$flop_root($from_name) ne $flop_root($to_name)} {
+        return 1
+    }
+    return [expr {![info exists gated_flop($from_name)] && [info exists gated_flop($to_name)]}]
+}
+
+# Port ends on gated flops other than a synchronizer's first stage
+proc check_chain_ends {chain order} {
+    global gated_flop
+    foreach end [list [lindex $order 0] [lindex $order end]] {
+        if {![info exists gated_flop([$end getName])] || [is_first_stage $end]} {
+            error "stitch: chain $chain ends on [clean_name $end], [clock_label $end]"
+        }
+    }
+}
+
 set chain 0
 set lockups 0
-foreach entry $chains {
-    lassign $entry order tail
+foreach order $chains {
+    check_chain_ends $chain $order
     set in_port  [$block findBTerm "scan_in\[$chain\]"]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set in_net   [$in_port getNet]
@@ -292,41 +366,35 @@ foreach entry $chains {
     place_near $buffer {*}[inst_center $first]
     link_scan_input $first $buffered
 
+    # Lockup latches are open while the launching clock is low, and are
+    # clocked from that flop's own clock net so that they join its tree
     set previous $first
     set wire 0.0
+    set latches {}
     foreach inst [lrange $order 1 end] {
-        link_scan_input $inst [q_net $previous]
-        lassign [inst_center $previous] x0 y0
-        lassign [inst_center $inst] x1 y1
-        set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
-        set previous $inst
-    }
-
-    # Lockup latch between roots, open while the launching clock is low
-    if {[llength $tail]} {
-        set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-        set latched [odb::dbNet_create $block "scan_lockup_q_$chain"]
-        [$latch findITerm D] connect [q_net $previous]
-        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-        [$latch findITerm Q] connect $latched
-        lassign [inst_center $previous] x0 y0
-        lassign [inst_center [lindex $tail 0]] x1 y1
-        place_near $latch [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
-        set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
-        link_scan_input [lindex $tail 0] $latched
-        set previous [lindex $tail 0]
-        foreach inst [lrange $tail 1 end] {
-            link_scan_input $inst [q_net $previous]
+        set wire [expr {$wire + [distance $previous $inst]}]
+        if {[needs_lockup $previous $inst]} {
+            set suffix "${chain}_[llength $latches]"
+            set latch [odb::dbInst_create $block $lockup "scan_lockup_$suffix"]
+            set latched [odb::dbNet_create $block "scan_lockup_q_$suffix"]
+            [$latch findITerm D] connect [q_net $previous]
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            [$latch findITerm Q] connect $latched
             lassign [inst_center $previous] x0 y0
             lassign [inst_center $inst] x1 y1
-            set wire [expr {$wire + abs($x1 - $x0) + abs($y1 - $y0)}]
-            set previous $inst
+            place_near $latch [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+            link_scan_input $inst $latched
+            lappend latches [list "scan_lockup_$suffix" $previous $inst]
+        } else {
+            link_scan_input $inst [q_net $previous]
         }
-        incr lockups
+        set previous $inst
     }
+    incr lockups [llength $latches]
 
-    # The RTL ties the output low. The tie and its buffers go, and a
-    # buffer from the last flop drives the port.
+    # The RTL ties the output low. The tie and its buffers go. The last
+    # flop is a functional register too, so a buffer beside it takes the
+    # long wire to the port buffer off its functional fanout.
     set old_driver NULL
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -337,15 +405,24 @@ foreach entry $chains {
         $old_driver disconnect
         drop_unread [$old_driver getInst]
     }
+    set driver [odb::dbInst_create $block $repeater "scan_out_driver_$chain"]
+    set driven [odb::dbNet_create $block "scan_out_driven_$chain"]
+    [$driver findITerm A] connect [q_net $previous]
+    [$driver findITerm X] connect $driven
+    place_near $driver {*}[inst_center $previous]
     set buffer [odb::dbInst_create $block $repeater "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect [q_net $previous]
+    [$buffer findITerm A] connect $driven
     [$buffer findITerm X] connect $out_net
     place_near $buffer {*}[inst_center $previous]
 
-    set length [expr {[llength $order] + [llength $tail]}]
-    puts [format "stitch: chain %d  %4d flops  %d lockup  %7.0f um  %s .. %s" \
-        $chain $length [expr {[llength $tail] > 0}] $wire \
-        [string map {\\ {}} [[lindex $order 0] getName]] [string map {\\ {}} [$previous getName]]]
+    # Chain structure
+    puts [format "stitch: chain %d  %4d flops  %d lockups  %7.0f um" $chain [llength $order] [llength $latches] $wire]
+    puts "stitch:   first   [clean_name $first]  [clock_label $first]"
+    foreach entry $latches {
+        lassign $entry name from to
+        puts "stitch:   $name  [clean_name $from] [clock_label $from] -> [clean_name $to] [clock_label $to]"
+    }
+    puts "stitch:   last    [clean_name $previous]  [clock_label $previous]"
     incr chain
 }
 

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/fleurance_msd.v"
-def   = "build/flow/route/fleurance_msd.def"
+def   = "build/flow/eco/fleurance_msd.def"
 gds   = "build/flow/final/fleurance_msd.gds"
 
 # ------------------------------------------------------------------
@@ -53,6 +53,20 @@ name = [
 reason = "the SRAM views limit address and mask slew to 0.04 ns, which no sky130_fd_sc_hd cell meets; the SDC's 0.75 ns limit holds them instead"
 
 # ------------------------------------------------------------------
+# Interface region
+# ------------------------------------------------------------------
+
+# The interface region taps the clk_core trunk ahead of the four gated
+# regions, as the clock plan places it, so its registers are clocked
+# about 1.7 ns before the clock's mean arrival. The west port registers
+# are its port registers in both modes. In shift the scan-mode reset
+# bypass makes every reset pin a port path, and the others join them.
+[[timing.offset]]
+name   = ["u_west_if.*", "u_control.u_register_bank.*", "u_gate_control.*", "u_core_reset.*", "u_fifo_reset.*",
+          "u_frontend.write_pointer*", "u_frontend.ring_overflow*"]
+reason = "registers of the interface region on the early ungated tap of clk_core, which the clock plan places ahead of the gated regions so that the west port registers see a short clock path; their budgets are timed against the mean arrival like every port, and the repair holds the paths that the early launch shortens"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -70,11 +84,11 @@ hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
-# Where a chain passes from one clock root into another
+# Where a chain passes from one clock root or tap into another
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches between the last clk_core flop of a scan chain and the first clk_cfg or clk_fs flop"
+reason = "lockup latches where a scan chain passes between clock roots (clk_core, clk_cfg, clk_fs) or from the early ungated clk_core tap into a gated region"
 
 # ------------------------------------------------------------------
 # Crossings
@@ -130,16 +144,3 @@ scheme = "reset"
 from   = ["rst_cfg_n"]
 to     = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
 reason = "clk_cfg reset synchronizer"
-
-# ------------------------------------------------------------------
-# Register names
-# ------------------------------------------------------------------
-
-# Per-channel state is held in unpacked arrays. Synthesis names each
-# element apart (coef[0][0]) while the RTL reader names the array as one
-# vector (coef_all[0]), so these registers find no partner by name. The
-# equivalence run proves the netlist equal to the RTL.
-[[retimed]]
-registers = ["u_correlator.*", "u_tracking.*", "u_frontend.*", "coef_all", "freq_words", "hist_written"]
-reason    = "arrays of per-channel registers are named per element by synthesis and as one vector by the RTL reader; equivalence proves them"
-
