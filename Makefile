@@ -237,10 +237,12 @@ ci: function lanes-check place equivalence early check-floorplan check-floorplan
 # From a clean checkout to GDS, then the sign-off command and the
 # project's own checks of what it does not measure. Every step runs
 # even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
 signoff:
 	@status=0; \
 	$(MAKE) gds report || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks check-floorplan check-utilization || status=1; \
 	exit $$status
 
