@@ -14,7 +14,7 @@ driver and a 10 fF load.
 ====== ================================================ ===== ============== ========= ===========================
 edge   port                                             dir   width          clock     budget
 ====== ================================================ ===== ============== ========= ===========================
-west   ``clk_core``, ``rst_core_n``                     in    1 each         none      clock pin at mid-edge
+west   ``clk_core``, ``rst_core_n``                     in    1 each         none      clock pin mid-band
 west   ``smp_valid``, ``smp_channel``, ``smp_i``,       in    1, 3, 12, 12   clk_core  65% input (7.222 ns)
        ``smp_q``
 west   ``frq_valid``, ``frq_channel``, ``frq_word``     out   1, 3, 18       clk_core  65% output (7.222 ns)
@@ -31,7 +31,11 @@ south  ``scan_out``                                     out   8              sca
 ====== ================================================ ===== ============== ========= ===========================
 
 ``scan_mode`` and ``scan_en`` are held at 0 in functional use. The resets
-are active low.
+are active low. The clk_core pin sits at the middle of the logic band
+between the SRAM rows (y = 878.22 um), about 22 um below the die's middle.
+In functional mode ``scan_in`` and ``scan_out`` are timed on clk_core at
+50% of its period (5.556 ns), since the chains run through the functional
+flops.
 
 2. Sample input
 ===============

@@ -656,14 +656,23 @@ deselected and ``scan_en`` has its own buffer tree. The RTL ties
 ``scan_out`` low, and equivalence compares the functional mode with
 ``scan_en`` at 0.
 
-The chains are 984 and 985 flops long. Chains 5 and 7 pass from clk_core
-into clk_cfg and clk_fs through a lockup latch (sky130_fd_sc_hd__dlxtn_1)
-that is open while the launching clock is low. In shift all three roots
-run on scan_clk, and the clk_cfg and clk_fs trees are much shorter than
-clk_core's, so delay cells on the scan side of their clock muxes bring
-their shift arrivals level with clk_core without touching functional
-timing. In functional mode the scan pins are timed on clk_core at 50% of
-the period, as in shift, so that no endpoint is left unconstrained.
+The chains are 984 and 985 flops long and cut the band into strips from
+west to east. Every chain starts and ends on a flop of a gated clk_core
+region, never on a synchronizer's first stage, so that the scan ports
+meet registers near the clock's mean arrival in both modes. Within a
+strip the gated flops run up the west half and back down the east half,
+so that both ends lie near the scan pins, and the ungated interface flops
+and any clk_cfg or clk_fs flops are cut in as one detour where it adds
+the least wire. A lockup latch (sky130_fd_sc_hd__dlxtn_1), open while its
+launching clock is low and clocked from the launching flop's own clock
+net, stands at every change of root and where a chain steps from the
+early ungated tap into a gated region, five latches in all (run r12).
+In shift all three roots run on scan_clk, and the clk_cfg and clk_fs
+trees are much shorter than clk_core's, so delay cells on the scan side
+of their clock muxes bring their shift arrivals level with clk_core
+without touching functional timing. In functional mode the scan pins are
+timed on clk_core at 50% of the period, as in shift, so that no endpoint
+is left unconstrained.
 
 13. Sign-off
 ============
@@ -702,14 +711,14 @@ cycles later.
 The RTL is frozen at commit 94dc505, the last commit that changed a file
 under ``rtl/``. At freeze the block synthesizes to 55,262 cells with
 7,876 registers at LANES = 4, whose area with every flop counted as its
-scan flop is 585,047 um2. With the outline derivation of section 11.1
-this gives a core of 2,572.78 x 1,716.32 um (1.499:1) and a die of
-2,593.02 x 1,738.08 um, which the floorplan now takes as fixed. From here
-on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit.
+scan flop is 585,047 um2. From here on an RTL change needs a reason from
+a report, a review or a failing test, given in its commit.
 
-On the routed block this outline gives 49.3% utilization, because the
-clock trees, hold repair and scan-enable buffers grew the cell area by
-33% where the derivation allowed 8% (run r06). The outline is therefore
-to be derived once more from the routed cell area and then fixed again.
-The RTL is not affected.
+The trial outline derived from that area with 8% of growth (core
+2,572.78 x 1,716.32 um) gave 49.3% on the routed block of the first full
+pass, because the clock trees, the repairs and the scan-enable tree grew
+the cell area by a third (run r06). The outline was therefore derived
+once more from that routed area (section 11.1) and fixed at a core of
+2,668.00 x 1,778.88 um and a die of 2,688.24 x 1,800.64 um, which the
+floorplan takes as fixed. Synthesis now names the bits of unpacked arrays
+as the sign-off command's RTL reader does, which changes no logic.
