@@ -16,7 +16,7 @@ a correction word to the channelizer's NCO.
 
 The block is one flat level, ``fleurance_msd``, on sky130 (sky130_fd_sc_hd
 with the kit's SRAM macros). It holds seven SRAMs and, at 4 lanes, about
-55,000 synthesized and 74,000 routed cells, against the first estimate of
+56,000 synthesized and 83,000 routed cells, against the first estimate of
 37,000. The ports, the register map and the reset behaviour are given in
 *Fleurance-MSD interface*.
 

@@ -2,15 +2,11 @@
 r08: hand-off views
 ======================
 
-The views that a top needs were built by ``make handoff`` from the routed
-database and GDS of run r05, which is the layout of commit 2287171 (4
-threads, 1 minute 29 seconds). The figures below will be taken again on
-the release layout. The build folder held copies of the flow build's
-stage sums, SRAM views, routed database, report and GDS, and make ran no
-synthesis or layout stage. The hand-off rules name the routed database
-and the GDS by their full path, because the stage sums record the build
-folder, and a dependency on the route target would have rebuilt every
-stage from synthesis on in the copy.
+The views that a top needs were built by ``make handoff`` from the final
+database and GDS of the layout of record, in a build folder of its own
+that holds the same layout as run r12 (commit 9817521, 4 threads; its
+final DEF is identical to that of run r12). A first build on the layout
+of commit 2287171 gave the same differences within 0.06 ns.
 
 1. Views
 ========
@@ -22,7 +18,7 @@ file                       content
 ========================== ===============================================
 fleurance_msd.odb          copy of the routed database
 fleurance_msd.gds          copy of the merged GDS
-fleurance_msd.lef          abstract with 163 signal pins, VDD and VSS as 63
+fleurance_msd.lef          abstract with 163 signal pins, VDD and VSS as 65
                            met5 straps each, and every layer in use closed
                            over the die
 fleurance_msd_CORNER.lib   timing model of the functional mode, for CORNER
@@ -34,7 +30,7 @@ fleurance_msd.pg.v         routed netlist with supply pins
 fleurance_msd_func.sdc     functional constraints, read with the tree built
                            as in the routed report
 fleurance_msd_shift.sdc    shift constraints, read in the same way
-clock/clock_report.txt     clock report on the routed database with the ss
+clock/clock_report.txt     clock report on the final database with the ss
                            and ff parasitics
 ========================== ===============================================
 
@@ -47,17 +43,11 @@ on met5 only. The same check refused a copy of the abstract with cfg_ack
 moved 5 um into the die, a copy with the VSS straps on met4, and a model
 cut short (``make handoff-fails``).
 
-The clock report repeats the figures of run r05, and the hand-off carries
-it with its verdict.
+The clock report meets every target, as in run r12.
 
 .. code-block:: text
 
-   FAIL  IF insertion 5.025 ns at slow, limit 1.80 ns
-   FAIL  G1 insertion 4.907 ns at slow, limit 3.50 ns
-   FAIL  G2 insertion 4.963 ns at slow, limit 3.50 ns
-   FAIL  G3 insertion 4.929 ns at slow, limit 3.50 ns
-   FAIL  G4 insertion 4.919 ns at slow, limit 3.50 ns
-   clock report: FAIL, 5 of the checks missed
+   clock report: pass
 
 2. Models against the block
 ===========================
@@ -80,39 +70,38 @@ derates.
 =========== ======== ======= ========= ====== ====== ====== =============
 port        clock    arc     block, ss ss     tt     ff     ss, no derate
 =========== ======== ======= ========= ====== ====== ====== =============
-smp_i[5]    clk_core setup   -2.237    +0.000 +0.000 +0.000 +0.000
-smp_i[5]    clk_core hold    3.376     +0.000 +0.000 +0.000 +0.000
-fs_ready    clk_fs   setup   6.188     +0.058 +0.060 +0.051 +0.058
-fs_ready    clk_fs   hold    -1.151    +0.000 +0.000 +0.000 +0.000
-cfg_req     clk_cfg  setup   7.217     +0.000 +0.000 +0.000 +0.000
-cfg_req     clk_cfg  hold    -1.598    +0.000 +0.000 +0.000 +0.000
-frq_word[9] clk_core out max 5.991     +0.003 +0.001 +0.002 -0.283
-frq_word[9] clk_core out min 5.300     -0.001 -0.001 +0.000 +0.277
-fs_valid    clk_fs   out max 3.177     +0.000 +0.000 +0.000 -0.151
-fs_valid    clk_fs   out min 2.809     -0.002 -0.001 +0.000 +0.145
-cfg_ack     clk_cfg  out max 3.019     +0.000 +0.000 +0.000 -0.144
-cfg_ack     clk_cfg  out min 2.645     -0.002 -0.002 +0.000 +0.137
+smp_i[5]    clk_core setup   -0.134    +0.000 +0.000 +0.000 +0.000
+smp_i[5]    clk_core hold    0.720     +0.000 +0.000 +0.000 +0.000
+fs_ready    clk_fs   setup   3.788     +0.005 +0.005 +0.004 +0.005
+fs_ready    clk_fs   hold    -0.126    +0.000 +0.000 +0.000 +0.000
+cfg_req     clk_cfg  setup   6.376     +0.000 +0.000 +0.000 +0.000
+cfg_req     clk_cfg  hold    -1.116    +0.000 +0.000 +0.000 +0.000
+frq_word[9] clk_core out max 4.930     +0.006 +0.003 +0.000 -0.229
+frq_word[9] clk_core out min 4.381     -0.002 +0.000 +0.000 +0.228
+fs_valid    clk_fs   out max 2.832     +0.000 -0.001 +0.000 -0.135
+fs_valid    clk_fs   out min 2.505     +0.000 -0.001 +0.000 +0.131
+cfg_ack     clk_cfg  out max 3.020     +0.000 +0.000 +0.000 -0.144
+cfg_ack     clk_cfg  out min 2.680     -0.001 -0.002 +0.000 +0.140
 =========== ======== ======= ========= ====== ====== ====== =============
 
 Setup and hold of the inputs agree to the picosecond, except the setup
-of fs_ready, where the model asks 51 to 60 ps more than the block at
-every corner. The block's worst path from fs_ready ends at
-``u_output.u_fifo.out_data[5]`` with 6.90 ns of data delay against 1.36 ns
-of clock at ss. The difference stays with either data edge (58 ps falling
-and 71 ps rising at ss) and with the case analysis of the test controls
-lifted, and its cause was not found. It lies on the safe side for the top.
+of fs_ready, where the model asks 4 to 5 ps more than the block at every
+corner (51 to 60 ps on the layout of commit 2287171). Its cause was not
+found. It lies on the safe side for the top.
 
-The clock-to-output arcs agree within 3 ps once the top applies the
+The clock-to-output arcs agree within 6 ps once the top applies the
 block's derates. The model holds them without derates, whereas its setup
 and hold arcs contain the derated paths already, and a cell-delay derate
 at the top does not touch a check. A top timed without the 5% derates
 would therefore see every output 5% early at the latest and 5% late at
-the earliest (283 ps and 277 ps on frq_word[9] at ss), which is
+the earliest (229 ps and 228 ps on frq_word[9] at ss), which is
 optimistic for setup and for hold at the receiving flops. The top must
 time the block with the same cell-delay derates.
 
-Note that smp_i[5] needs 3.376 ns of hold at the block's pin at ss,
-because the interface flops are clocked about 5 ns after the clock pin.
+Note that smp_i[5] needs 0.720 ns of hold at the block's pin at ss,
+because the interface flops are clocked about 1.3 ns after the clock pin
+by the early interface tap (about 5 ns on the layout of commit 2287171,
+where the interface region was balanced with the gated ones).
 
 3. Not checked
 ==============
@@ -130,6 +119,7 @@ grid were not tried on it. The SDC files name block registers as the
 reference pins of the port budgets, so they serve the block's own timing
 and not a top's.
 
-Two extractions of the same database are not identical. The ss SPEF of
-this run differs from that of the routed report in 3,623 coupling
-values, in the fourth significant digit.
+Two extractions of the same database are not identical. On the layout
+of commit 2287171 the hand-off's ss SPEF differed from the routed
+report's in 3,623 coupling values, in the fourth significant digit. This
+was not measured again on the layout of record.

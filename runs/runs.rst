@@ -13,7 +13,8 @@ in the gated regions), so hold figures before the tree are not final.
 Overflow and DRC counts need routing and are not measured (n/m) before
 it. From run r05 on, slacks come from extracted parasitics and hold is
 the worst of ss and ff; overflow counts edges without a free track, and
-DRC counts router markers (r05) and the kit's DRC deck (r06).
+DRC counts router markers (r05, r10, r11, r13) and the kit's DRC deck
+(r06, r12).
 
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 run   commit    stage reached  LANES cells   WNS (ns) TNS (ns) hold WNS overflow DRC   area
@@ -25,6 +26,10 @@ r02   b079929   placement      8     70,972  +0.293   0.000    -1.268   n/m     
 r03   98e126a   placement      4     64,332  +0.101   0.000    -1.279   n/m      n/m   45.99% of 4.416 mm2 core
 r05   2287171   routing        4     73,724  +0.427   0.000    +0.105   0        0     781,468 um2 cells
 r06   2287171   sign-off       4     73,731  +0.472   0.000    +0.136   0        0     49.32% of 4.416 mm2 core
+r10   2bf1eeb   routing        4     79,999  +0.190   0.000    +0.105   0        0     797,032 um2 cells
+r11   9817521   routing        4     68,828  -0.841   -6.956   +0.141   0        0     43.71% of 4.746 mm2 core
+r13   2bf1eeb   ECO            4     78,069  +0.178   0.000    +0.133   0        0     768,271 um2 cells
+r12   9817521   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -44,3 +49,13 @@ placement count placed standard cells without taps and macros.
 * ``r06_signoff.rst``: the whole sign-off run.
 * ``r07_chain_order.rst``: a trial of the scan chain order for the
   crossings at the scan outputs.
+* ``r08_handoff_views.rst``: the views for the top and their models
+  against the block.
+* ``r09_test_work.rst``: mutants, predicted history drops and the
+  decision-feedback figure.
+* ``r10_clock_trees.rst``: the own clock-tree structure, its attempts
+  and their stages.
+* ``r11_outline_and_growth.rst``: the fixed outline, cell-area growth by
+  class and the build without setup repair at global route.
+* ``r12_signoff.rst``: the release sign-off run from a checkout.
+* ``r13_eco_stage.rst``: the ECO stage on three layouts.

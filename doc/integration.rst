@@ -1,0 +1,358 @@
+===============================
+Fleurance-MSD integration
+===============================
+
+1. Block
+========
+
+Fleurance-MSD is delivered as one flat hard block, ``fleurance_msd``, on
+sky130 with sky130_fd_sc_hd cells and seven SRAM macros, built with
+LANES = 4. In run r12 the die is 2,688.24 x 1,800.64 um, and the core lies
+10.12 um inside the west and east edges and 10.88 um inside the south and
+north edges. Signals route on met1 to met4, and the power grid uses met4
+and met5. The block has three functional clocks, clk_core (90 MHz), clk_fs
+(50 MHz) and clk_cfg (25 MHz), which are asynchronous to one another, and
+scan_clk (25 MHz) for test. The functions of the ports, the register map
+and the reset rules are given in *Fleurance-MSD interface*.
+
+2. Pins
+=======
+
+Every signal pin touches the die edge, and the north edge holds none.
+Positions are pin centres in um from the die's south-west corner along the
+edge, as placed in run r12. West and east pins are met3 rectangles 0.80 um
+deep and 0.30 um wide (2.00 um deep for the clocks), and south pins are
+met2 rectangles 0.14 um wide and 0.485 um deep. Pins stand on a grid of two
+tracks, which the pitch column gives. The bits of most buses are not in
+index order, so the abstract gives the place of each bit.
+
+2.1 West edge
+-------------
+
+The west edge carries the sample input, the frequency word output and the
+clk_core pair in the logic band, as listed in the following table.
+
+==================== === ==== ===== ================== ===== =================================
+port                 dir bits layer position (um)      pitch note
+==================== === ==== ===== ================== ===== =================================
+``frq_word[17:0]``   out 18   met3  529.38 to 693.94   1.36  with gaps, rst_core_n and smp_channel among its bits
+``rst_core_n``       in  1    met3  655.86
+``smp_channel[2:0]`` in  3    met3  683.06 to 685.78   1.36
+``frq_channel[2:0]`` out 3    met3  696.66 to 702.10   1.36
+``frq_valid``        out 1    met3  712.98
+``smp_valid``        in  1    met3  732.02
+``clk_core``         in  1    met3  878.22                   2.00 um deep
+``smp_i[11:0]``      in  12   met3  882.98 to 921.06   1.36  interleaved with smp_q
+``smp_q[11:0]``      in  12   met3  885.70 to 919.70   1.36  interleaved with smp_i
+==================== === ==== ===== ================== ===== =================================
+
+2.2 East edge
+-------------
+
+The east edge carries the soft-decision output and the clk_fs pair, as
+listed in the following table.
+
+=================== === ==== ===== ================== ===== ==========================
+port                dir bits layer position (um)      pitch note
+=================== === ==== ===== ================== ===== ==========================
+``fs_ready``        in  1    met3  657.22
+``fs_valid``        out 1    met3  659.94
+``fs_soft[7:0]``    out 8    met3  661.30 to 674.90   1.36  fs_channel among its bits
+``fs_channel[2:0]`` out 3    met3  665.38 to 668.10   1.36
+``rst_fs_n``        in  1    met3  689.86
+``clk_fs``          in  1    met3  878.22                   2.00 um deep
+=================== === ==== ===== ================== ===== ==========================
+
+2.3 South edge
+--------------
+
+The south edge carries the register port, the clk_cfg pair and the test
+pins, east of the south SRAM row, as listed in the following table.
+
+=================== === ==== ===== ====================== ===== ======================
+port                dir bits layer position (um)          pitch note
+=================== === ==== ===== ====================== ===== ======================
+``scan_in[1:0]``    in  2    met2  1,792.39 to 1,793.31   0.92  index order
+``cfg_addr[7:0]``   in  8    met2  1,794.23 to 1,800.67   0.92  index order
+``cfg_rdata[31:0]`` out 32   met2  1,801.59 to 1,831.03   0.92  cfg_ack among its bits
+``cfg_ack``         out 1    met2  1,803.43
+``cfg_req``         in  1    met2  1,831.95
+``cfg_wdata[31:0]`` in  32   met2  1,832.87 to 1,861.39   0.92
+five pins           in  5    met2  1,862.31 to 1,865.99   0.92  cfg_write, clk_cfg, rst_cfg_n, scan_clk, scan_en
+                                                                 in that order
+``scan_in[7:2]``    in  6    met2  1,866.91 to 1,871.51   0.92  index order
+``scan_mode``       in  1    met2  1,872.43
+``scan_out[6:0]``   out 7    met2  1,873.35 to 1,878.87   0.92  index order
+``scan_out[7]``     out 1    met2  2,003.99
+=================== === ==== ===== ====================== ===== ======================
+
+3. Port timing
+==============
+
+The block was closed against the port budgets of the following table,
+each the share of its clock's period that the top takes outside the block,
+counted from the mean arrival of that clock at the block's registers
+(section 4). An input budget is the latest time at which the top presents
+data at the pin, and an output budget is the time that the top keeps after
+the pin. The earliest time is 0 ns, so an input may change from the mean
+arrival on, and the block holds each output until then.
+
+======================================================= ======== ====================== ===============
+ports                                                   clock    functional mode        shift mode
+======================================================= ======== ====================== ===============
+``smp_valid``, ``smp_channel``, ``smp_i``, ``smp_q``    clk_core input, 65% (7.222 ns)  input, 20.0 ns
+``frq_valid``, ``frq_channel``, ``frq_word``            clk_core output, 65% (7.222 ns) output, 20.0 ns
+``fs_ready``                                            clk_fs   input, 45% (9.0 ns)    input, 20.0 ns
+``fs_valid``, ``fs_channel``, ``fs_soft``               clk_fs   output, 45% (9.0 ns)   output, 20.0 ns
+``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` clk_cfg  input, 50% (20.0 ns)   input, 20.0 ns
+``cfg_ack``, ``cfg_rdata``                              clk_cfg  output, 50% (20.0 ns)  output, 20.0 ns
+``scan_in``, ``scan_out``                               clk_core 50% (5.556 ns)         20.0 ns
+``rst_core_n``, ``rst_fs_n``, ``rst_cfg_n``             none     one period of its own  input, 20.0 ns
+                                                                 clock, no hold
+``scan_mode``, ``scan_en``                              none     held at 0, not timed   held at 1
+======================================================= ======== ====================== ===============
+
+In shift every timed port has 50% of scan_clk's period. The clocks carry
+0.33 ns of setup and 0.05 ns of hold uncertainty, and delays a 5% derate
+(10% on the SRAMs, section 8). Every input is driven by a
+sky130_fd_sc_hd__buf_4 and every port is loaded with 10 fF. The west port
+registers lie in the interface region, which is clocked ahead of the mean
+(section 4). Their budgets still count from the mean, and the timing models
+give the arcs as they stand at the pins, so the top times the west port
+against the models.
+
+4. Clock latencies
+==================
+
+Each clock pin drives a clock mux, which selects scan_clk while
+``scan_mode`` is 1, and then its own tree. The clk_core tree feeds the
+ungated interface region (IF) from the mux and the four gated regions (G1
+to G4) through a clock gate each. The latencies of run r12 from each clock
+pin to the register clock pins are listed in ns in the following table, as
+the rising-edge arrival midway between early and late under the 5% derate,
+extracted with the kit's maximum rules at ss_100C_1v60 and its minimum
+rules at ff_n40C_1v95. SRAM clock pins are left out.
+
+====== ======== ========= ===== ===== ===== ===== ===== =====
+region clock    registers ss    ss    ss    ff    ff    ff
+                          min   mean  max   min   mean  max
+====== ======== ========= ===== ===== ===== ===== ===== =====
+IF     clk_core 254       1.177 1.303 1.346 0.442 0.496 0.513
+G1     clk_core 1,445     2.385 2.546 2.621 0.868 0.934 0.962
+G2     clk_core 2,414     2.853 3.163 3.277 1.008 1.139 1.183
+G3     clk_core 2,445     2.921 3.207 3.333 1.029 1.154 1.197
+G4     clk_core 1,207     2.814 3.135 3.280 1.007 1.139 1.177
+root   clk_cfg  82        0.977 1.034 1.056 0.365 0.389 0.400
+root   clk_fs   34        1.098 1.118 1.135 0.411 0.421 0.430
+====== ======== ========= ===== ===== ===== ===== ===== =====
+
+The interface region is clocked 1.2 to 1.9 ns ahead of the gated regions'
+means at ss and 0.4 to 0.7 ns ahead at ff. Over all its registers clk_core
+arrives at about 3.0 ns at ss and 1.1 ns at ff. The port budgets count
+from that mean and from the clk_fs and clk_cfg means, so a top register
+that exchanges data with a port is balanced against the mean of the port's
+clock, and any difference adds to or takes from the budget.
+
+In shift all three roots run on scan_clk, with delay cells on the scan side
+of the clk_cfg and clk_fs muxes. In run r12 scan_clk reaches the clk_core,
+clk_cfg and clk_fs registers at 3.09 to 5.24, 5.33 to 5.41 and 4.39 to
+4.43 ns at ss, and at 1.08 to 1.83, 2.06 to 2.09 and 1.61 to 1.63 ns at ff.
+
+5. Power
+========
+
+5.1 Supply pins and grid
+------------------------
+
+The block has one supply pair, VDD and VSS, at 1.80 V nominal. Each is one
+block pin made of horizontal met5 straps that run across the core from
+x = 10.12 um to 2,678.12 um, as listed in the following table (run r12).
+
+==== ===== ====== ========== ============================ ==========
+net  layer straps width (um) strap centres, y (um)        pitch (um)
+==== ===== ====== ========== ============================ ==========
+VDD  met5  65     1.60       38.08 to 1,778.88            27.20
+VSS  met5  65     1.60       24.48 to 1,765.28            27.20
+==== ===== ====== ========== ============================ ==========
+
+Below the straps, met1 rails of 0.48 um follow the cell rows, met4 straps
+of 1.60 um run north to south at a pitch of 27.14 um, and vias join met1 to
+met4 and met4 to met5 where they cross. The SRAMs' supply rings are on
+met4. The met5 straps that cross a SRAM drop vias onto its rings, and the
+core's met4 straps stop at a 10 um halo round each macro.
+
+Because met5 is the kit's top metal, the top cannot strap across the block
+and joins its grid on met5 itself, with met5 straps that meet the block's
+straps at their west and east ends at the heights of the table. Every
+strap should be fed at both ends, because the IR figure of section 5.2
+assumes that every strap is fed. Note that the straps end 10.12 um inside
+the die edge and the abstract closes met5 over the whole die, so the top's
+grid must be allowed to reach the pin shapes inside the outline.
+
+5.2 Static IR drop and power
+----------------------------
+
+The power on the workload at the typical corner is 124.9 mW, of which the
+SRAMs take 53.0 mW (run r12). The static IR drop is 0.038% (0.68 mV) on VDD and
+0.036% (0.65 mV) on VSS (run r12). It is computed at the typical corner from
+the cells' power on the workload, with 5 mW added to each SRAM's own
+power as the specification asks, and a perfect supply along the whole of every met5 strap, so it covers the
+block's grid from the straps down to the cells. The drop in the top's grid
+up to the straps, and along the straps when the top feeds them at their
+ends, comes on top of it. The specification allows 3% (54 mV at 1.80 V)
+from the supply to the cells, and the two levels share it, so the top's
+grid may drop at most 3% less the block's figure.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a two-stage synchronizer of its domain. A reset must be
+held low for at least 4 cycles of every clock, which is 160 ns with
+clk_cfg at 25 MHz. No order is required. At power-up the top can assert
+all three resets together and release them in any order, because the FIFO
+counts as empty while ``rst_fs_n`` is low. The core leaves reset only once
+the clk_fs side has emptied the FIFO, so clk_fs must run during a core
+reset unless ``rst_fs_n`` is low too. ``scan_mode`` must be 0 in
+functional use, because it bypasses every synchronizer.
+
+The effect of each reset asserted alone is given in the following table,
+with latencies in cycles of the receiving clock. The first transfer after
+a release is the one in the cycle that follows the second rising edge of
+the domain's clock after the reset port rises.
+
+============== ============================== ====================================================================
+reset          its own domain                 other domains
+============== ============================== ====================================================================
+``rst_core_n`` processing state, pointers and ``fs_valid`` falls within 3 clk_fs cycles and the FIFO is emptied. A
+               registers back to reset        register request waits for the core to leave reset. The first sample
+               values, samples dropped        is taken once the FIFO is empty, within 4 clk_fs cycles of assertion
+``rst_fs_n``   FIFO read side cleared,        the FIFO's clk_core side is emptied within 3 clk_core cycles, losing up
+               ``fs_valid`` low               to 8 decisions in the FIFO and 2 in transit. Decisions in the
+                                              soft-decision rings, and those made meanwhile, stay there
+``rst_cfg_n``  handshake idle, ``cfg_ack``    the clk_core side of the handshake is idle within 5 clk_core cycles,
+               low                            and a write not yet acknowledged is done whole or not at all
+============== ============================== ====================================================================
+
+7. Test
+=======
+
+The block has full scan in 8 chains of 984 and 985 flops, 7,876 flops in
+all, shifted by scan_clk at 25 MHz. The chains are stitched in the layout
+and exist only in the routed netlists (the RTL ties ``scan_out`` low). The
+test controls are given in the following table.
+
+============= ==================================================== ==============
+control       at 1                                                 functional use
+============= ==================================================== ==============
+``scan_mode`` the clk_core, clk_cfg and clk_fs muxes select        held at 0
+              scan_clk, the reset synchronizers are bypassed and
+              the SRAMs are deselected
+``scan_en``   every scan flop takes its scan input and the four    held at 0
+              clock gates pass the clock
+============= ==================================================== ==============
+
+Shift holds both controls at 1. The reset ports then act on the flops
+directly, so they must be held high while shifting. Capture, with
+``scan_mode`` at 1 and ``scan_en`` at 0, is constrained by neither mode.
+
+A chain stays within one clock root, or crosses into another through a
+lockup latch (sky130_fd_sc_hd__dlxtn_1) that is open while the launching
+clock is low. The chains of run r12 are listed in the following table.
+
+====== ======== ======= ===========================================
+chain  flops    lockups crossings
+====== ======== ======= ===========================================
+0      984      1       interface region into G1
+1 to 5 984, 985 0
+6      984      2       G3 into the clk_fs root and back into G3
+7      985      2       G3 into the clk_cfg root and back into G3
+====== ======== ======= ===========================================
+
+Every chain starts and ends on a flop of a gated clk_core region, whose
+clock lies near the mean arrival. In run r12 shift has +9.470 ns of setup slack at ss and
++0.098 ns of hold slack at ff.
+
+8. SRAM views
+=============
+
+The block holds six sky130_sram_1kbyte_1rw1r_32x256_8 (two sample rings
+and four history banks) and one sky130_sram_1kbyte_1rw1r_8x1024_8 (the
+soft-decision rings). The kit gives their timing and power at the typical
+corner only, and the block uses that view at every corner, with a 10%
+derate on the SRAM cells in place of 5%. Every figure that rests on the
+SRAMs is therefore an estimate: the slack of the paths to and from their
+pins at ss and ff, the SRAMs' share of the power, and the IR drop with its
+5 mW per SRAM.
+
+9. Hand-off views
+=================
+
+``make handoff`` builds the views for the top from the final routed
+database and the merged GDS, running the layout flow first where they are
+missing. It writes them to ``build/flow/handoff``, as listed in the
+following table, where CORNER is ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95.
+
+========================================== =============================================
+file                                       content
+========================================== =============================================
+``fleurance_msd.lef``                      abstract, with every layer in use closed over the die
+``fleurance_msd_CORNER.lib``               Liberty model of the functional mode
+``fleurance_msd_CORNER.spef``              parasitics from the kit's maximum, nominal and minimum rules
+``fleurance_msd.v``, ``.pg.v``             routed netlist without and with supply pins
+``fleurance_msd_func.sdc``, ``_shift.sdc`` the block's constraints in each mode
+``fleurance_msd.gds``, ``.odb``            merged GDS and routed database
+``clock/clock_report.txt``                 insertion, skew and enable slack per region
+========================================== =============================================
+
+Each model is written after its own corner's extraction, from the
+functional constraints without the boundary driving cell. The target stops
+unless each model and the abstract agree on the ports, every signal pin
+touches the die edge and the supply pins lie on met5 only. ``make
+compare-views`` times the block and each model on the same ports.
+
+The models' setup and hold arcs contain the block's derated paths, but
+their clock-to-output arcs carry no OCV derate. The top must therefore time
+the block with the same derates (0.95 early and 1.05 late on cell and net
+delay), or it sees each output up to 5% early at the latest and 5% late at
+the earliest, which is optimistic for setup and for hold.
+
+The models hold the functional mode only, with scan_clk as a plain input,
+and leave out the exceptions given with ``-to`` or ``-through``, which are
+the bounds of the clock-domain crossings. The SDC files name block
+registers as the reference pins of the port budgets, so they serve the
+block's own timing and not the top's. The abstract closes met1 to met5 over
+the whole die, so the top routes round the block, and no top router or
+grid has yet been tried on it.
+
+10. Known limits
+================
+
+10.1 Throughput with 4 lanes
+----------------------------
+
+With LANES = 4 each lane serves two hypotheses in turn, so the block
+accepts half load, 11.25 Msym/s over all channels or half a sample per
+clk_core cycle on average. The west port has no back pressure and takes a
+sample in any cycle, but above that rate the history banks fill and whole
+symbols are dropped, with the channel's history-overflow flag set in
+STATUS. Full load (22.5 Msym/s) needs LANES = 8 and a new build.
+
+10.2 Frequency-correction latency with 8 lanes
+----------------------------------------------
+
+The frequency word leaves at most 18 cycles after a symbol's last sample at
+the rates accepted with 4 lanes. With LANES = 8, eight channels at full
+load and a symbol period of exactly 4.000 samples, the interpolator has no
+spare capacity while the timing loops pull in, and the latency reaches
+about 27 cycles (*Fleurance-MSD detector specification*, section 5.3). The
+18-cycle limit then holds only for locked channels whose periods are 4.005
+samples or more. One channel at full load keeps 12 to 13 cycles.
+
+10.3 Pending items
+------------------
+
+No item stands open in the sign-off configuration. The release run
+(run r12) passed every check of the sign-off command, and the project's
+own checks passed on the same layout.

@@ -13,53 +13,60 @@ shift) and a clk_core trunk with one ungated and four gated regions.
 ![Routed layout](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, registers
-and reset rules are in [doc/interface.rst](doc/interface.rst), and the
+and reset rules are in [doc/interface.rst](doc/interface.rst), the notes
+for the top are in [doc/integration.rst](doc/integration.rst), and the
 review findings with their tests are in
 [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `94dc505`
-with LANES = 4. The block is routed, and its GDS is merged from commit
-`2287171`. The whole sign-off run on that layout (run r06) passed 28
-checks, among them slack in both modes at every corner, DRC, LVS, IR
-drop, equivalence, gate-level simulation, coverage and mutants. It
-failed the crossings check on two scan outputs. The figures below come
-from commit `2287171`, and each row names the run behind it (runs/runs.rst).
+The block is **signed off**. Release 1.0 is commit `9817521` (annotated
+tag `v1.0`): `make signoff` on a fresh clone of it with an empty build
+folder rebuilt the block from synthesis to GDS, and the sign-off command
+gave `SIGNOFF PASS fleurance_msd: 29 passed` (run r12, 97 minutes). The
+project's own checks passed on the same layout: the clock report meets
+every target, the scan shift simulation passes all 8 chains, the
+four-state reset simulation passes, and the placement and utilization
+checks pass. No item stands in `signoff/pending`. The RTL is frozen at
+commit `94dc505` with LANES = 4. The commits after `9817521` add only run
+records, documents and the recorded figures (`runs/signoff.csv`). Every
+figure below comes from run r12 unless the run column names another
+(runs/runs.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r06 | met |
-| metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r01 | met |
+| lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r12 | met |
+| metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r12 | met |
 | frequency-correction latency | 18 cycles or less | 13 at one channel, 15 at eight | bench `single`, `workload` | met at the accepted rates |
-| setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.472 / +2.017 / +2.581 ns | r06 | met |
-| hold, func, ss / ff | 0 or more | +0.589 / +0.136 ns | r06 | met |
-| setup / hold, shift, worst corner | 0 or more | +10.435 / +0.136 ns | r06 | met |
-| uncertainty, setup / hold | 0.33 / 0.05 ns | in both SDCs, sdc check passes | r06 | met |
-| insertion delay, gated regions, ss | 3.5 ns or less | 4.91 to 4.96 ns (1.74 to 1.79 at ff) | r05 | open |
-| insertion delay, interface region, ss | 1.8 ns or less | 5.03 ns (1.79 at ff) | r05 | open |
-| skew within each region, ss | 0.6 ns or less | 0.11 to 0.40 ns | r05 | met |
-| flops behind the regional gates | 85% or more | 95.3% (7,509 of 7,876) | r05 | met |
-| gate enables, both corners, propagated clocks | 0 or more | setup +5.62 ns, hold +0.92 ns at worst | r05 | met |
-| utilization (cells, taps, macros over core) | 46% | 45.99% placed, 49.32% routed | r03, r06 | open |
-| outline | 1.5:1, wide | 2,572.78 x 1,716.32 um (1.499) | r06 | met |
-| signal layers / grid layers | met1-met4 / met4-met5 | as specified, routing check passes | r06 | met |
-| static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.04% | r06 | met |
-| DRC / LVS | clean | 0 markers / 11 of 11 items | r06 | met |
-| clock-domain crossings | every crossing listed | 2 scan outputs unlisted | r06, r07 | open |
-| testbench, coverage | BENCH PASS, 90% / 90% | 9 runs pass, 99.0% lines / 97.4% branches | r06 | met |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 19 of 20 | r06 | met |
-| scan chains | 8, balanced, shifted through | 8 of 984 and 985 flops, shift simulation passes | r05 | met |
-| cells (first estimate 37,000) | estimate | 55,262 synthesized, 73,731 routed | r06 | recorded |
+| decision feedback, one symbol at full rate | 4 cycles or less | 4.00 cycles between a channel's decisions at 8 lanes (full rate); 8.00 at the built 4 lanes, where one symbol takes an 8-cycle slot | r09, r12 | met |
+| setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.504 / +1.943 / +2.518 ns | r12 | met |
+| hold, func, ss / tt / ff | 0 or more | +0.477 / +0.199 / +0.100 ns | r12 | met |
+| setup / hold, shift, worst corner | 0 or more | +9.903 / +0.092 ns | r12 | met |
+| uncertainty, setup / hold | 0.33 / 0.05 ns | in both SDCs, sdc check passes | r12 | met |
+| insertion delay, gated regions, ss | 3.5 ns or less | 2.62 to 3.36 ns (0.96 to 1.21 at ff) | r12 | met |
+| insertion delay, interface region, ss | 1.8 ns or less | 1.35 ns (0.51 at ff) | r12 | met |
+| skew within each region, ss | 0.6 ns or less | 0.17 to 0.55 ns | r12 | met |
+| flops behind the regional gates | 85% or more | 95.3% (7,509 of 7,876) | r12 | met |
+| gate enables, both corners, propagated clocks | 0 or more | setup +7.60 ns, hold +0.44 ns at worst | r12 | met |
+| clock-pin slew at tt | 150 ps or less | 116.7 ps | r12 | met |
+| utilization (cells, diodes, taps, macros over core) | 46% | 46.28% on the final block | r12 | met |
+| outline | 1.5:1, wide, fixed at freeze | die 2,688.24 x 1,800.64 um (4.841 mm2, 1.493) | r12 | met |
+| signal layers / grid layers | met1-met4 / met4-met5 | as specified, routing check passes | r12 | met |
+| static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.038% VDD, 0.036% VSS (est.) | r12 | met |
+| power on the workload | recorded | 124.9 mW, SRAMs 53.0 mW (est.) | r12 | recorded |
+| DRC / LVS | clean | 0 markers / 11 of 11 items | r12 | met |
+| clock-domain crossings | every crossing listed | 10 of 10 items | r12 | met |
+| testbench, coverage | BENCH PASS, 90% / 90% | 9 runs pass, 99.0% lines / 97.4% branches | r12 | met |
+| mutants, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | r12 | met |
+| scan chains | 8, balanced, shifted through | 8 of 984 and 985 flops, shift simulation passes | r12 | met |
+| cells (first estimate 37,000) | estimate | 55,964 synthesized, 82,884 placed | r12 | recorded |
 
-The open items stand in `signoff/pending` with their figures and causes.
-The insertion-delay targets were missed by five attempts at the tree. At
-ss_100C_1v60 each clock buffer stage costs about 0.4 ns, and the interface
-region cannot be built early, because the sign-off command holds the port
-registers to within 300 ps of the clock's mean arrival. The utilization
-miss needs a new outline from the routed cell area. The crossings at
-`scan_out[5]` and `scan_out[7]` need the chains reordered, with the scan
-inputs' paths repaired (run r07).
+Figures that rest on the SRAM timing views are estimates, because the kit
+gives those views at the typical corner only (marked *est.*); the slack
+of every path that touches an SRAM is an estimate in the same way. The
+decision-feedback figure is the spacing of one channel's decisions at the
+east port, which bounds the loop and does not count its stages (plan
+section 13).
 
 ## Checks
 
@@ -71,12 +78,18 @@ illegal macro or an open supply pin), equivalence of the placed netlist
 with the RTL, the early sign-off run on the placed DEF, and the placement
 check against the floorplan and scan targets.
 
-`make signoff` builds the block from a clean checkout to GDS, runs the
-whole sign-off command, and then the project's own checks: the clock
-report (insertion, skew and enable slack per region, gated share), the
-scan shift simulation through every chain, the four-state reset
-simulation and the placement check. `make checks-fails` shows each own
-check refusing a broken input.
+`make signoff` builds the block from a clean checkout to GDS (synthesis,
+floorplan, grid, scan, placement, clock trees, global and detailed
+routing, the extraction report and the ECO stage), runs the whole
+sign-off command, and then the project's own checks: the clock report
+(insertion, skew and enable slack per region, gated share), the scan
+shift simulation through every chain, the four-state reset simulation,
+the placement check and the utilization of the final block. `make
+checks-fails` shows each own check refusing a broken input. `make
+handoff` writes the views for the top (abstract, a Liberty model and SPEF
+at each corner, netlists with and without supply pins, the SDC of each
+mode, the clock report, the database and the GDS), and `make growth` the
+cell-area growth by class.
 
 ## Tools
 
@@ -96,9 +109,9 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | scan shift and reset testbenches, broken inputs for the own checks |
 | `constraints/` | `func.sdc`, `shift.sdc` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS and report scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view, GDS and report scripts |
 | `tools/` | tool commands (make includes, synthesis script) |
-| `scripts/` | placement check and clock report |
+| `scripts/` | placement check, clock report, growth and view comparison |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records and the recorded sign-off figures |
-| `doc/` | specification, interface, design review, layout pictures |
+| `doc/` | specification, interface, integration notes, design review, layout pictures |
