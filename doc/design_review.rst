@@ -79,20 +79,20 @@ listed in the following table.
 ==== ============================================== ======== ================================================ ==========================================
 id   failing case                                   severity fix                                              covered by
 ==== ============================================== ======== ================================================ ==========================================
-T1   the interface region was balanced with the     high     the region taps the mux directly, held in a box   clock report; sign-off ``clocks`` with
-     gated ones, 5.03 ns against 1.8 ns, on the              at the west end; its registers are listed as      the listed registers (run r12)
+T1   the interface region was balanced with the     high     the region taps the mux directly, held in a box  clock report; sign-off ``clocks`` with
+     gated ones, 5.03 ns against 1.8 ns, on the              at the west end; its registers are listed as     the listed registers (run r12)
      belief that an early region breaks the port             clocked apart, with the plan's reason
      register rule
-T2   gated insertion 4.91 to 4.96 ns against 3.5 ns  high     own tree: mux, trunk buffer per gate, gate at     run r10 (attempts and stages); clock
-     from deep tree-builder trees                            its centroid, roots, branches and leaves, long    report (run r12)
+T2   gated insertion 4.91 to 4.96 ns against 3.5 ns high     own tree: mux, trunk buffer per gate, gate at    run r10 (attempts and stages); clock
+     from deep tree-builder trees                            its centroid, roots, branches and leaves, long   report (run r12)
                                                              wires on strong buffers only
 T3   scan_out[5] and scan_out[7] driven from        high     every chain starts and ends on a gated clk_core  sign-off ``crossings`` (run r12); scan
-     clk_cfg and clk_fs flops                                flop, lockup latches at each change of root or    shift simulation
+     clk_cfg and clk_fs flops                                flop, lockup latches at each change of root or   shift simulation
                                                              tap
-T4   array registers left to random cycles in the   medium   synthesis names array bits as the RTL reader      sign-off ``rtl`` and ``equiv`` with no
-     rtl check under a retimed entry                         does; the entry is removed                        retimed entry (run r12)
-T5   the east sixth of the die empty while the band low      free areas given in the plan; the register port   plan section 11.2; global route of
-     reached 109% at its tightest edge                       held at its pins, the east end left free on       run r12
+T4   array registers left to random cycles in the   medium   synthesis names array bits as the RTL reader     sign-off ``rtl`` and ``equiv`` with no
+     rtl check under a retimed entry                         does; the entry is removed                       retimed entry (run r12)
+T5   the east sixth of the die empty, while         low      free areas given in the plan; the register port  plan section 11.2; global route of
+     the band reached 109% at its tightest edge              held at its pins, the east end left free on      run r12
                                                              purpose
 ==== ============================================== ======== ================================================ ==========================================
 
@@ -103,16 +103,16 @@ The findings are listed in the following table.
 ==== ============================================== ======== ================================================ ==========================================
 id   failing case                                   severity fix                                              covered by
 ==== ============================================== ======== ================================================ ==========================================
-C1   utilization measured at placement would read   high     utilization is the routed block's, measured by    ``make check-utilization`` on the final
-     43% on the fixed outline, 3 points under the            the placement check on the final DEF; the         DEF (run r12); sign-off ``goals`` for
-     target                                                  outline is held by the locked die goals           die area and aspect
-C2   the plan's stage model gave 0.4 ns for 400 um   medium   stage costs taken from the library at the slow    run r10 (stage tables from the timer)
-     of wire where 0.27 fF/um and 1 ns/pF give                corner, and each attempt judged by the timer's
-     0.11 ns                                                  stage-by-stage report
-C3   chain-end flops not held within 500 ps of the  medium   ends on gated flops, whose regions lie within     sign-off ``clocks`` port skew in both
-     mean arrival, with unbalanced regions                    0.5 ns of the mean at both corners                modes (run r12)
-C4   chains 5 and 7 need a latch back into clk_core  low      a latch at every change of root, both ways        scan shift simulation; sign-off
-     as well                                                                                                    ``structure`` lists 5 latches
+C1   utilization measured at placement would read   high     utilization is the routed block's, measured by   ``make check-utilization`` on the final
+     43% on the fixed outline, 3 points under the            the placement check on the final DEF; the        DEF (run r12); sign-off ``goals`` for
+     target                                                  outline is held by the locked die goals          die area and aspect
+C2   the plan's stage model gave 0.4 ns for 400 um  medium   stage costs taken from the library at the slow   run r10 (stage tables from the timer)
+     of wire where 0.27 fF/um and 1 ns/pF give               corner, and each attempt judged by the timer's
+     0.11 ns                                                 stage-by-stage report
+C3   chain-end flops not held within 500 ps of the  medium   ends on gated flops, whose regions lie within    sign-off ``clocks`` port skew in both
+     mean arrival, with unbalanced regions                   0.5 ns of the mean at both corners               modes (run r12)
+C4   chains 5 and 7 need a latch back into clk_core low      a latch at every change of root, both ways       scan shift simulation; sign-off
+     as well                                                                                                  ``structure`` lists 5 latches
 ==== ============================================== ======== ================================================ ==========================================
 
 2. Weaknesses

@@ -35,7 +35,7 @@ following table in data-flow order.
 ============== ============================================================ =============== ========
 unit           function                                                     macros          region
 ============== ============================================================ =============== ========
-west interface sample input register, frequency word output register       none            IF
+west interface sample input register, frequency word output register        none            IF
 front end      per-channel sample rings, cubic interpolator                 2 x 256x32      G1
 correlators    four complex correlations per sample, discriminator          4 x 256x32      G2
 metric lanes   window metrics, compare tree, decision, slot sequencer       none            G3
@@ -321,15 +321,15 @@ m  C[m]   S[m]
 The phase advances by ``7*s`` tenths of pi over a symbol s. Taken against
 the start of symbol k-2, the terms are:
 
-================= =============== ===================
-term              word            m (mod 20)
-================= =============== ===================
+================= ================ ===================
+term              word             m (mod 20)
+================= ================ ===================
 symbol k-4 (d1)   X[k-4][j(d2,d1)] 7*(d0 + d1)
 symbol k-3 (d0)   X[k-3][j(d1,d0)] 7*d0
 symbol k-2 (a2)   X[k-2][j(d0,a2)] 0
 symbol k-1 (a1)   X[k-1][j(a2,a1)] -7*a2
 symbol k (a0)     X[k][j(a1,a0)]   -7*(a2 + a1)
-================= =============== ===================
+================= ================ ===================
 
 For each hypothesis h the five rotated terms are added to ``S``, and
 
@@ -449,10 +449,12 @@ soft-decision writes from G3 and reads from G4.
 
 The clk_core tree is built by the flow's own script, not by the tree
 builder, so that every stage is placed on purpose. At ss_100C_1v60 a
-sky130_fd_sc_hd__clkbuf_16 stage costs about 0.3 ns plus 1 ns for every
-picofarad that it drives, and a wire costs about 0.27 fF/um, so a stage
-that drives 400 um of spread wire costs about 0.4 ns more than one that
-drives a short wire. The gate (sdlclkp_4) is the weakest stage. The
+sky130_fd_sc_hd__clkbuf_16 stage costs about 0.45 ns plus 1 ns for every
+picofarad that it drives, and a wire costs about 0.27 fF/um, so 400 um of
+wire adds about 0.11 ns to its driver and, through the slower edge, about
+as much again to the next stage. The gate (sdlclkp_4) is the weakest
+stage: it costs 0.45 ns at a light load but 1.4 to 1.8 ns when it drives
+0.25 to 0.38 pF of spread wire (run r10). The
 structure therefore keeps every weak driver on a short wire and gives
 every long wire a clkbuf_16 of its own. The stages are listed in the
 following table.
@@ -465,7 +467,8 @@ mux        sky130_fd_sc_hd__mux2_8 at the clk_core pin,      all
 trunk      one clkbuf_16 beside the mux for each gate,       G1 to G4
            driving the wire to that gate (twice the width
            and spacing of the layer)
-gate       at the centroid of its region's sinks             G1 to G4
+gate       at the centroid of its region's sinks, at most    G1 to G4
+           1,400 um east of the mux
 root       clkbuf_16 beside the gate, at most 8 branches     G1 to G4
 branch     clkbuf_16 beside its driver, at most 3 leaves,    all
            or one SRAM pin
@@ -489,8 +492,10 @@ tree stays short. It is therefore clocked about 1.7 ns ahead of the gated
 regions, as the clock plan places it. The sign-off command holds port
 registers to within 500 ps of the clock's mean arrival (the block has
 macros), and lists the west port registers as clocked apart for pin
-timing, with the plan's reason. Their budgets are still timed against the
-mean arrival. The early launch costs hold on the frequency word outputs,
+timing, with the plan's reason, and with them the rest of the interface
+region's registers, which the scan-mode reset bypass makes port
+registers in shift. Their budgets are still timed against the mean
+arrival. The early launch costs hold on the frequency word outputs,
 which the repair closes with delay cells, and the sample bus into G1 and
 the register writes into the gated regions gain hold risk, which the
 repair closes in the same way. The correction bus from G4 into the west
