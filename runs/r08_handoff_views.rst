@@ -2,11 +2,13 @@
 r08: hand-off views
 ======================
 
-The views that a top needs were built by ``make handoff`` from the final
-database and GDS of the layout of record, in a build folder of its own
-that holds the same layout as run r12 (commit 9817521, 4 threads; its
-final DEF is identical to that of run r12). A first build on the layout
-of commit 2287171 gave the same differences within 0.06 ns.
+The views that a top needs were built by ``make handoff`` in the build
+folder of the release run (run r12, a clone of commit 9817521, 4
+threads), from its final database and GDS, after the sign-off run and
+without rebuilding any stage (2 minutes). ``make compare-views`` then
+gave the comparison below, and a build of the same layout in another
+folder gave the same figures. A first build on the layout of commit
+2287171 gave the same differences within 0.06 ns.
 
 1. Views
 ========

@@ -77,8 +77,15 @@ layout of record).
 
 The clock trees are built on purpose from clkbuf_16 (plan section 8.1),
 and smaller leaves would cost insertion delay, which binds at the slow
-corner. About 150 of the hold buffers sit on paths from the early
-interface tap into the gated regions, which the clock plan accepts. The
+corner. The hold buffers were sorted by the path that needs each one on
+the routed build of run r10 (592 buffers, 0.7%): 281 serve shift paths
+only (76 of them at output ports, the rest at functional D pins, whose
+hold the scan flops check in shift too), 149 serve functional paths from
+the early interface tap into the gated regions at 0.45 to 0.60 ns of skew
+at the fast corner, 85 serve scan paths between regions, and 37
+functional output ports. The first two groups follow from the early
+tap, which the clock plan asks for, and none comes from skew inside a
+region, which stays under 0.6 ns. The
 scan-enable tree was built by the placer's repair, 779 buffers in 21
 levels. A build that kept the placer off the net and built the tree by
 bisection after stitching (leaves of 24 loads within 100 um, levels of
