@@ -4,8 +4,8 @@
 
 .PHONY: handoff-fails compare-views
 
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF         := $(ECO_BUILD)/handoff
+HANDOFF_WORK    := $(ECO_BUILD)/handoff_work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 TYPICAL_LIB   := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -28,8 +28,9 @@ MODEL_SDC      := $(HANDOFF_WORK)/func_model.sdc
 # Routed inputs
 # ------------------------------------------------------------------
 
-ROUTED_IN := $(FINAL)
-GDS_IN    := $(GDS)
+# Release 1.1: the capture ECO's database and GDS
+ROUTED_IN := $(ECO_DB)
+GDS_IN    := $(ECO_GDS)
 
 # ------------------------------------------------------------------
 # Sessions
@@ -55,7 +56,7 @@ HANDOFF_CHECK = mkdir -p $(dir $(3)) && \
 # Views
 # ------------------------------------------------------------------
 
-handoff: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).gds $(HANDOFF_VIEWS) \
+handoff: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).gds $(HANDOFF_VIEWS) $(HANDOFF)/$(DESIGN)_capture.sdc \
          $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_CLOCK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    ($(call HANDOFF_CHECK,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_$$corner.lib,$(HANDOFF_WORK)/check_$$corner.log)) \
