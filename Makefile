@@ -53,16 +53,28 @@ FINAL_DEF  := $(BUILD)/eco/$(DESIGN).def
 FINAL_V    := $(BUILD)/eco/$(DESIGN).v
 FINAL_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/fast.spef
 GDS        := $(BUILD)/final/$(DESIGN).gds
+
+# The capture ECO, on a copy of the released routed database
+ECO_BUILD   ?= build/capture
+ECO_SUMS    := $(ECO_BUILD)/sums
+CAPTURE_SDC := constraints/capture.sdc
+ECO_DB      := $(ECO_BUILD)/eco/$(DESIGN).odb
+ECO_DEF     := $(ECO_BUILD)/eco/$(DESIGN).def
+ECO_V       := $(ECO_BUILD)/eco/$(DESIGN).v
+ECO_SPEF    := $(ECO_BUILD)/eco/slow.spef $(ECO_BUILD)/eco/fast.spef
+ECO_GDS     := $(ECO_BUILD)/final/$(DESIGN).gds
 PICTURE    := doc/layout_placed.png
 ROUTED_PICTURE := doc/layout.png
 
-export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC
+export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC CAPTURE_SDC
 export SLOW_LIBS FAST_LIBS SRAM_LEFS RULES_SLOW RULES_FAST
 export FLOW_DIR := $(CURDIR)/flow
+export ECO_DIR  := $(CURDIR)/eco
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
-        lanes-check function ci signoff handoff clean FORCE
+        lanes-check function ci signoff handoff clean FORCE \
+        capture capture-before capture-gds capture-checks early-capture
 
 all: timing check-floorplan
 
@@ -79,6 +91,9 @@ route: $(ROUTED)
 report: $(ROUTED_RPT)
 eco: $(FINAL)
 gds: $(GDS)
+capture: $(ECO_DB)
+capture-before: $(ECO_BUILD)/before/before.rpt
+capture-gds: $(ECO_GDS)
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -153,6 +168,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/growth.mk
+include tools/eco.mk
 
 # ------------------------------------------------------------------
 # GDS
@@ -162,14 +178,22 @@ PYTHON    ?= python3
 CELL_GDS  := $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS  := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(GDS): $(FINAL_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
-	@mkdir -p $(@D)
-	$(PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(DESIGN) \
-	    --tech $(PLATFORM_DIR)/sky130hd.lyt --work $(@D) \
+# $(1) DEF, $(2) GDS
+define gds_merge
+	@mkdir -p $(dir $(2))
+	$(PYTHON) flow/gds.py --def $(1) --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/sky130hd.lyt --work $(patsubst %/,%,$(dir $(2))) \
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 	    --gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds)) \
-	    --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@grep -h "^gds:" $(@D)/gds.log
+	    --out $(2) > $(dir $(2))gds.log 2>&1 || { tail -20 $(dir $(2))gds.log; exit 1; }
+	@grep -h "^gds:" $(dir $(2))gds.log
+endef
+
+$(GDS): $(FINAL_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
+	$(call gds_merge,$(FINAL_DEF),$@)
+
+$(ECO_GDS): $(ECO_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
+	$(call gds_merge,$(ECO_DEF),$@)
 
 # ------------------------------------------------------------------
 # Pictures and checks
@@ -192,6 +216,10 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+# The capture constraints on the same placed block
+early-capture: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN)_capture.toml --early $(PLACED_DEF) --out build/signoff/early_capture -j $(THREADS)
 
 # Testbench, sign-off's checks of the sources, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -228,22 +256,41 @@ check-floorplan-fails: $(SRAM_LEFS)
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: function lanes-check place equivalence early check-floorplan check-floorplan-fails
+ci: function lanes-check place equivalence early early-capture check-floorplan check-floorplan-fails
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# From a clean checkout to GDS, then the sign-off command and the
-# project's own checks of what it does not measure. Every step runs
-# even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
-# moves the figures.
+# From a clean checkout to GDS, the capture ECO on a copy of the
+# released database and its GDS, then the sign-off command on both
+# configurations side by side (release 1.0 and the capture ECO), and
+# the project's own checks of what it does not measure on both
+# layouts. Every step runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_FLAGS and CAPTURE_SIGNOFF_FLAGS go
+# to the two runs: CAPTURE_SIGNOFF_FLAGS=--record renews the ECO's rows
+# of runs/signoff.csv, and the release 1.0 run compares its own.
+# Two runs that both record would write the file at once, so the
+# target refuses that.
+SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
+
 signoff:
+	@case "$(SIGNOFF_FLAGS)" in *--record*) case "$(CAPTURE_SIGNOFF_FLAGS)" in *--record*) \
+	    echo "signoff: record one configuration at a time"; exit 1;; esac;; esac
 	@status=0; \
-	$(MAKE) gds report || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks check-floorplan check-utilization || status=1; \
+	$(MAKE) gds report capture-gds capture-before || status=1; \
+	mkdir -p build/signoff; \
+	for run in $(SIGNOFF_RUNS); do \
+	    case $$run in *_capture) flags="$(CAPTURE_SIGNOFF_FLAGS)";; *) flags="$(SIGNOFF_FLAGS)";; esac; \
+	    { signoff run signoff/$$run.toml --out build/signoff/$$run -j $(THREADS) $$flags \
+	        > build/signoff/$$run.out 2>&1; echo $$? > build/signoff/$$run.rc; } & \
+	done; \
+	wait; \
+	for run in $(SIGNOFF_RUNS); do \
+	    cat build/signoff/$$run.out; \
+	    [ "$$(cat build/signoff/$$run.rc)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) checks check-floorplan check-utilization capture-checks || status=1; \
 	exit $$status
 
 clean:
