@@ -153,8 +153,8 @@ from that mean and from the clk_fs and clk_cfg means, so a top register
 that exchanges data with a port is balanced against the mean of the port's
 clock, and any difference adds to or takes from the budget.
 
-In shift all three roots run on scan_clk, with delay cells on the scan side
-of the clk_cfg and clk_fs muxes. In run r12 scan_clk reaches the clk_core,
+In shift and capture all three roots run on scan_clk, with delay cells on
+the scan side of the clk_cfg and clk_fs muxes. In run r12 scan_clk reaches the clk_core,
 clk_cfg and clk_fs registers at 3.09 to 5.24, 5.33 to 5.41 and 4.39 to
 4.43 ns at ss, and at 1.08 to 1.83, 2.06 to 2.09 and 1.61 to 1.63 ns at ff.
 
@@ -253,8 +253,15 @@ control       at 1                                                 functional us
 ============= ==================================================== ==============
 
 Shift holds both controls at 1. The reset ports then act on the flops
-directly, so they must be held high while shifting. Capture, with
-``scan_mode`` at 1 and ``scan_en`` at 0, is constrained by neither mode.
+directly, so they must be held high while shifting. Capture holds
+``scan_mode`` at 1 and ``scan_en`` at 0: every root runs on scan_clk, the
+scan flops take D, the clock gates follow their functional enables, and
+the reset ports act on the flops through the bypass. The three modes are
+constrained by ``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``constraints/capture.sdc``. In both test modes scan_clk runs at 40 ns,
+and every timed port, the resets among them, has an input or output delay
+of 50% of scan_clk at most and 0 at least, counted from scan_clk's mean
+arrival at the registers.
 
 A chain stays within one clock root, or crosses into another through a
 lockup latch (sky130_fd_sc_hd__dlxtn_1) that is open while the launching
@@ -270,8 +277,21 @@ chain  flops    lockups crossings
 ====== ======== ======= ===========================================
 
 Every chain starts and ends on a flop of a gated clk_core region, whose
-clock lies near the mean arrival. In run r12 shift has +9.470 ns of setup slack at ss and
-+0.098 ns of hold slack at ff.
+clock lies near the mean arrival. The sign-off slack of the test modes is
+given in the following table (ns; setup includes recovery, hold includes
+removal).
+
+====================== ================ ============== ========================================
+mode                   setup, ss        hold, ff       run
+====================== ================ ============== ========================================
+shift                  +9.903           +0.092         r12, release 1.0
+capture                +9.903           +0.092         r14, on the release 1.0 database
+====================== ================ ============== ========================================
+
+Capture gives the slack of shift because the scan flops' Liberty gives
+the checks of D no condition on SCE, so shift timing covers the D paths
+between the roots as well, and the flow's hold repair in shift padded
+them (run r14).
 
 8. SRAM views
 =============
@@ -288,9 +308,10 @@ pins at ss and ff, the SRAMs' share of the power, and the IR drop with its
 9. Hand-off views
 =================
 
-``make handoff`` builds the views for the top from the final routed
-database and the merged GDS, running the layout flow first where they are
-missing. It writes them to ``build/flow/handoff``, as listed in the
+``make handoff`` builds the views for the top from the database of the
+capture ECO stage (``build/capture/eco/fleurance_msd.odb``, release 1.1)
+and its merged GDS, running the layout flow and the ECO first where they
+are missing. It writes them to ``build/capture/handoff``, as listed in the
 following table, where CORNER is ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95.
 
@@ -301,7 +322,7 @@ file                                       content
 ``fleurance_msd_CORNER.lib``               Liberty model of the functional mode
 ``fleurance_msd_CORNER.spef``              parasitics from the kit's maximum, nominal and minimum rules
 ``fleurance_msd.v``, ``.pg.v``             routed netlist without and with supply pins
-``fleurance_msd_func.sdc``, ``_shift.sdc`` the block's constraints in each mode
+``fleurance_msd_MODE.sdc``                 the block's constraints in MODE: func, shift, capture
 ``fleurance_msd.gds``, ``.odb``            merged GDS and routed database
 ``clock/clock_report.txt``                 insertion, skew and enable slack per region
 ========================================== =============================================
@@ -353,6 +374,7 @@ samples or more. One channel at full load keeps 12 to 13 cycles.
 10.3 Pending items
 ------------------
 
-No item stands open in the sign-off configuration. The release run
-(run r12) passed every check of the sign-off command, and the project's
-own checks passed on the same layout.
+No item stands open in either sign-off configuration. The release 1.0
+run (run r12) passed every check of the sign-off command, and the
+project's own checks passed on the same layout. Release 1.1 is given with
+its run in the README.

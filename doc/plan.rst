@@ -415,7 +415,7 @@ clock     period             relation     use
 clk_core  11.111 ns (90 MHz) main         all processing, register bank
 clk_fs    20.0 ns (50 MHz)   asynchronous FIFO read side, east port
 clk_cfg   40.0 ns (25 MHz)   asynchronous register port
-scan_clk  40.0 ns (25 MHz)   shift only   every flop in mode shift
+scan_clk  40.0 ns (25 MHz)   test modes   every flop in modes shift and capture
 ========= ================== ============ ====================================
 
 Each clock root has a clock mux that selects scan_clk while ``scan_mode``
@@ -664,7 +664,7 @@ deselected and ``scan_en`` has its own buffer tree. The RTL ties
 The chains are 984 and 985 flops long and cut the band into strips from
 west to east. Every chain starts and ends on a flop of a gated clk_core
 region, never on a synchronizer's first stage, so that the scan ports
-meet registers near the clock's mean arrival in both modes. Within a
+meet registers near the clock's mean arrival in every mode. Within a
 strip the gated flops run up the west half and back down the east half,
 so that both ends lie near the scan pins, and the ungated interface flops
 and any clk_cfg or clk_fs flops are cut in as one detour where it adds
@@ -679,15 +679,49 @@ without touching functional timing. In functional mode the scan pins are
 timed on clk_core at 50% of the period, as in shift, so that no endpoint
 is left unconstrained.
 
+The block has three modes, set by the two test controls as the following
+table shows.
+
+======== ============= =========== ===============================================
+mode     ``scan_mode`` ``scan_en`` clocking and timing
+======== ============= =========== ===============================================
+func     0             0           clk_core, clk_fs and clk_cfg on their roots;
+                                   the paths between roots are crossings, bounded
+                                   by a maximum delay, with hold not checked
+shift    1             1           every root on scan_clk, scan flops on SCD, the
+                                   four gates open, resets bypassed
+capture  1             0           every root on scan_clk, scan flops on D, the
+                                   gates on their functional enables, resets
+                                   bypassed
+======== ============= =========== ===============================================
+
+In capture the paths between the roots, and from the interface region to
+the gated regions, are ordinary scan_clk paths with the skew of the roots'
+trees, and the reset ports act on the flops through the bypass. Capture
+is timed with scan_clk at 40 ns, the uncertainty and derates of the other
+modes, and every timed port, the resets among them, at 50% of scan_clk
+with a minimum of 0 (constraints/capture.sdc). The Liberty of the sky130
+scan flops gives D's setup and hold no condition on SCE, so the shift
+timing of release 1.0 already timed the D paths between the roots on
+scan_clk, and the flow's hold repair in shift padded them. Capture on the
+release 1.0 database therefore gives the slack of shift: +9.903 ns of
+setup at ss and +0.092 ns of hold at ff, with no failing endpoint (run
+r14). Release 1.1 times capture in its own sign-off configuration, on
+the database of the capture ECO stage.
+
 13. Sign-off
 ============
 
 The block is one flat level, so flat timing across a hierarchy is the
 level's own timing and needs no separate run. The sign-off command checks
 the testbench on the RTL and the netlists, coverage and mutants,
-equivalence, crossings, timing in both modes at ss_100C_1v60 and
-ff_n40C_1v95 with extracted parasitics, the layout, the power grid, static
-IR drop, DRC and LVS. The project's own scripts check what it does not
+equivalence, crossings, timing in every mode at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics, the layout, the
+power grid, static IR drop, DRC and LVS. It runs on two configurations:
+fleurance_msd (release 1.0, modes func and shift, on the flow's own
+database) and fleurance_msd_capture (release 1.1, all three modes, on the
+capture ECO's database, with the [frozen] table that holds the ECO to
+sizes and buffers on data paths). The project's own scripts check what it does not
 measure: the clock report (insertion delay, skew and enable slack per
 region, and the gated share of flops), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown

@@ -7,8 +7,9 @@ correlates each symbol with four reference waveforms, decides each symbol
 over a five-symbol window in its metric lanes, returns a frequency
 correction word per symbol to the channelizer, and hands 8-bit soft
 decisions to the frame synchronizer through an asynchronous FIFO. It is one
-flat block with seven SRAMs, four clocks, two modes (functional and scan
-shift) and a clk_core trunk with one ungated and four gated regions.
+flat block with seven SRAMs, four clocks, three modes (functional, scan
+shift and scan capture) and a clk_core trunk with one ungated and four
+gated regions.
 
 ![Routed layout](doc/layout.png)
 
@@ -38,7 +39,7 @@ figure below comes from run r12 unless the run column names another
 | lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r12 | met |
 | metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r12 | met |
 | frequency-correction latency | 18 cycles or less | 13 at one channel, 15 at eight | bench `single`, `workload` | met at the accepted rates |
-| decision feedback, one symbol at full rate | 4 cycles or less | 4.00 cycles between a channel's decisions at 8 lanes (full rate); 8.00 at the built 4 lanes, where one symbol takes an 8-cycle slot | r09, r12 | met |
+| decision feedback, one symbol at full rate | 4 cycles or less | 8.00 cycles between a channel's decisions at the built 4 lanes, one symbol at the 4-lane rate; 4.00 at 8 lanes in the private 8-lane copy of run r09 | r12, r09 | met in proportion to the lane count |
 | setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.504 / +1.943 / +2.518 ns | r12 | met |
 | hold, func, ss / tt / ff | 0 or more | +0.477 / +0.199 / +0.100 ns | r12 | met |
 | setup / hold, shift, worst corner | 0 or more | +9.903 / +0.092 ns | r12 | met |
@@ -108,10 +109,11 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | scan shift and reset testbenches, broken inputs for the own checks |
-| `constraints/` | `func.sdc`, `shift.sdc` |
+| `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view, GDS and report scripts |
+| `eco/` | the capture ECO on the released database, and its capture constraints for the views |
 | `tools/` | tool commands (make includes, synthesis script) |
 | `scripts/` | placement check, clock report, growth and view comparison |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | the two sign-off configurations (release 1.0 and the capture ECO), their shared part, locked limits, pending items |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
