@@ -61,11 +61,10 @@ reason = "reset ports through the scan-mode bypass in capture, timed as ports on
 # ------------------------------------------------------------------
 
 # The ECO may add and resize cells on data paths only. The fill and
-# decap cells (FILLER_*) make way for the new cells and are placed
-# again around them; the fill that keeps each tie cell apart from its
-# neighbours (conb_fill_*) stays.
+# decap cells make way for new cells and are placed again around them;
+# the check does not count them as placed cells (run r14).
+# The start is the released routed database as its DEF, which the
+# sign-off command's reader takes.
 [frozen]
-start  = "build/flow/eco/fleurance_msd.odb"
+start  = "build/flow/eco/fleurance_msd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are removed ahead of the ECO's placement and placed again around the new cells; they hold no logic"
