@@ -30,6 +30,7 @@ r10   2bf1eeb   routing        4     79,999  +0.190   0.000    +0.105   0       
 r11   9817521   routing        4     68,828  -0.841   -6.956   +0.141   0        0     43.71% of 4.746 mm2 core
 r13   2bf1eeb   ECO            4     78,069  +0.178   0.000    +0.133   0        0     768,271 um2 cells
 r12   9817521   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
+r14   f87f6d0   ECO (capture)  4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -59,3 +60,5 @@ placement count placed standard cells without taps and macros.
   class and the build without setup repair at global route.
 * ``r12_signoff.rst``: the release sign-off run from a checkout.
 * ``r13_eco_stage.rst``: the ECO stage on three layouts.
+* ``r14_capture_eco.rst``: capture timed on the release 1.0 database, the
+  capture ECO, and a trial of its repair.
