@@ -74,7 +74,8 @@ export ECO_DIR  := $(CURDIR)/eco
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
         lanes-check function ci signoff handoff clean FORCE \
-        capture capture-before capture-gds capture-checks early-capture
+        capture capture-before capture-gds capture-checks early-capture capture-unchanged \
+        capture-unchanged-fails
 
 all: timing check-floorplan
 
@@ -252,6 +253,30 @@ check-floorplan-fails: $(SRAM_LEFS)
 	@grep FAIL $(BUILD)/check_floorplan_fails.log
 	@echo "check_floorplan refused the pin on the wrong edge"
 
+# The sign-off command's frozen check refuses a final layout that is
+# byte for byte its start. While the capture ECO finds nothing to
+# repair and writes the released database unchanged, this comparison
+# stands in for it (signoff/pending); once the ECO changes the layout,
+# it fails and the sign-off command judges the change.
+CAPTURE_UNCHANGED = if cmp -s $(FINAL_DEF) $(1); then \
+        echo "capture-unchanged: pass, $(1) is the released DEF byte for byte"; \
+    else \
+        echo "capture-unchanged: FAIL, $(1) differs from the released DEF; the frozen check of the sign-off command judges it"; \
+        exit 1; \
+    fi
+
+capture-unchanged: $(FINAL_DEF) $(ECO_DEF)
+	@$(call CAPTURE_UNCHANGED,$(ECO_DEF))
+
+# A released DEF with one register resized must be reported as changed
+capture-unchanged-fails: $(FINAL_DEF) tests/cases/capture_resized_flop.sed
+	@mkdir -p $(ECO_BUILD)/cases
+	sed -f tests/cases/capture_resized_flop.sed $(FINAL_DEF) > $(ECO_BUILD)/cases/resized_flop.def
+	@if ($(call CAPTURE_UNCHANGED,$(ECO_BUILD)/cases/resized_flop.def)) > $(ECO_BUILD)/cases/resized_flop.log; then \
+	    cat $(ECO_BUILD)/cases/resized_flop.log; echo "capture-unchanged passed a resized register"; exit 1; fi
+	@cat $(ECO_BUILD)/cases/resized_flop.log
+	@echo "capture-unchanged refused the resized register"
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
@@ -290,7 +315,7 @@ signoff:
 	    cat build/signoff/$$run.out; \
 	    [ "$$(cat build/signoff/$$run.rc)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) checks check-floorplan check-utilization capture-checks || status=1; \
+	$(MAKE) checks check-floorplan check-utilization capture-checks capture-unchanged || status=1; \
 	exit $$status
 
 clean:
