@@ -128,6 +128,14 @@ and does not count its stages. The ``scan_mode`` arms of the reset
 synchronizers and the frequency accumulator's clamp are not reached by
 the functional testbench.
 
+Release 1.0 constrained no capture mode (``scan_mode`` at 1, ``scan_en``
+at 0). Release 1.1 times it with ``constraints/capture.sdc`` in a
+configuration of its own. It closes on the 1.0 layout unchanged, because
+the flow's hold repair in shift had already padded the D paths between
+the clock roots; that rests on the sky130 scan flops' Liberty, which
+gives the checks of D no condition on SCE (run r14). The ECO stage that
+would pad a capture miss has been run only as a trial on this layout.
+
 3. Checks outside the testbench
 ===============================
 

@@ -76,20 +76,28 @@ command's lock, design, bench, coverage and mutant checks, the elaboration
 check of the lane counts, the flow from synthesis through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an open supply pin), equivalence of the placed netlist
-with the RTL, the early sign-off run on the placed DEF, and the placement
-check against the floorplan and scan targets.
+with the RTL, the early sign-off runs of both configurations on the placed
+DEF (so the functional, shift and capture constraints are all read and
+held to their limits), and the placement check against the floorplan and
+scan targets.
 
 `make signoff` builds the block from a clean checkout to GDS (synthesis,
 floorplan, grid, scan, placement, clock trees, global and detailed
-routing, the extraction report and the ECO stage), runs the whole
-sign-off command, and then the project's own checks: the clock report
+routing, the extraction report and the ECO stage), applies the capture
+ECO to a copy of that database and merges its GDS, runs the sign-off
+command on both configurations side by side (`signoff/fleurance_msd.toml`
+for release 1.0, `signoff/fleurance_msd_capture.toml` for the capture
+ECO), and then the project's own checks on both layouts: the clock report
 (insertion, skew and enable slack per region, gated share), the scan
 shift simulation through every chain, the four-state reset simulation,
-the placement check and the utilization of the final block. `make
-checks-fails` shows each own check refusing a broken input. `make
-handoff` writes the views for the top (abstract, a Liberty model and SPEF
-at each corner, netlists with and without supply pins, the SDC of each
-mode, the clock report, the database and the GDS), and `make growth` the
+the placement check, the utilization of the final block, and the check
+that the capture ECO's DEF is the released one. `make checks-fails` and
+`make capture-unchanged-fails` show the own checks refusing a broken
+input. `make capture-before` writes the capture timing of the released
+database. `make handoff` writes the views for the top from the capture
+ECO's database (abstract, a Liberty model and SPEF at each corner,
+netlists with and without supply pins, the SDC of each of the three
+modes, the clock report, the database and the GDS), and `make growth` the
 cell-area growth by class.
 
 ## Tools
