@@ -285,7 +285,7 @@ removal).
 mode                   setup, ss        hold, ff       run
 ====================== ================ ============== ========================================
 shift                  +9.903           +0.092         r12, release 1.0
-capture                +9.903           +0.092         r14, on the release 1.0 database
+capture                +9.903           +0.092         r14 (release 1.0 database), r15
 ====================== ================ ============== ========================================
 
 Capture gives the slack of shift because the scan flops' Liberty gives
@@ -374,7 +374,13 @@ samples or more. One channel at full load keeps 12 to 13 cycles.
 10.3 Pending items
 ------------------
 
-No item stands open in either sign-off configuration. The release 1.0
-run (run r12) passed every check of the sign-off command, and the
-project's own checks passed on the same layout. Release 1.1 is given with
-its run in the README.
+The release 1.0 configuration has no open item: runs r12 and r15 passed
+every check of the sign-off command on it, and the project's own checks
+passed on the same layout. The capture configuration of release 1.1 has
+one: the sign-off command's frozen check stops on a final layout that is
+its start byte for byte, which the capture ECO's layout is, since
+capture closed on the 1.0 database with nothing to repair. That item
+stands in ``signoff/pending`` with a reason that starts with 'tool:', and
+``make capture-unchanged``, which passes only if the ECO's DEF is the
+released DEF byte for byte, stands in for it (run r15). Every other
+check passed in that configuration too.

@@ -90,8 +90,11 @@ reset ports' recovery.
 ``make capture`` found no endpoint under its margins in any scene, so it
 wrote the release database unchanged (the DEF is the release DEF to the
 byte), extracted it again, and gave the same slack after as before. The
-ECO therefore added, resized and moved no cell; the frozen figures of the
-release 1.1 run (run r15) are the sign-off command's count of that.
+ECO therefore added, resized, moved and removed no cell. The sign-off
+command's frozen check refuses to compare a final DEF that is its start
+byte for byte, so it gives no figures for this ECO (run r15); ``make
+capture-unchanged`` stands in for it, as a 'tool:' row of
+``signoff/pending`` says.
 
 The repair was tried with a hold margin of 0.13 ns in a folder of its own
 (``make capture ECO_BUILD=build/capture_probe CAPTURE_HOLD_MARGIN=0.13``,

@@ -14,7 +14,7 @@ Overflow and DRC counts need routing and are not measured (n/m) before
 it. From run r05 on, slacks come from extracted parasitics and hold is
 the worst of ss and ff; overflow counts edges without a free track, and
 DRC counts router markers (r05, r10, r11, r13) and the kit's DRC deck
-(r06, r12).
+(r06, r12, r15; r14 gives the deck's count of r12 for the same layout).
 
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 run   commit    stage reached  LANES cells   WNS (ns) TNS (ns) hold WNS overflow DRC   area
@@ -31,6 +31,7 @@ r11   9817521   routing        4     68,828  -0.841   -6.956   +0.141   0       
 r13   2bf1eeb   ECO            4     78,069  +0.178   0.000    +0.133   0        0     768,271 um2 cells
 r12   9817521   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 r14   f87f6d0   ECO (capture)  4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
+r15   2da3794   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -62,3 +63,5 @@ placement count placed standard cells without taps and macros.
 * ``r13_eco_stage.rst``: the ECO stage on three layouts.
 * ``r14_capture_eco.rst``: capture timed on the release 1.0 database, the
   capture ECO, and a trial of its repair.
+* ``r15_signoff.rst``: the release 1.1 sign-off run of both
+  configurations from a checkout, and the views from the ECO's database.

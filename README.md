@@ -21,18 +21,41 @@ review findings with their tests are in
 
 ## Status
 
-The block is **signed off**. Release 1.0 is commit `9817521` (annotated
-tag `v1.0`): `make signoff` on a fresh clone of it with an empty build
-folder rebuilt the block from synthesis to GDS, and the sign-off command
-gave `SIGNOFF PASS fleurance_msd: 29 passed` (run r12, 97 minutes). The
-project's own checks passed on the same layout: the clock report meets
+**Release 1.1** is commit `2da3794`: the release 1.0 block with capture
+mode timed. `make signoff` on a fresh clone of it with an empty build
+folder (run r15, 99 minutes) rebuilt the 1.0 block from synthesis to GDS,
+applied the capture ECO to a copy of its routed database, and ran the
+sign-off command on both configurations side by side:
+
+- `signoff/fleurance_msd.toml` (modes func and shift, on the flow's own
+  database): `SIGNOFF PASS fleurance_msd: 30 passed`, its record check
+  holding all 21 figures that run r12 recorded.
+- `signoff/fleurance_msd_capture.toml` (modes func, shift and capture,
+  on the capture ECO's database): `SIGNOFF OPEN fleurance_msd_capture:
+  29 passed; open: frozen`. Capture closes on the 1.0 database with no
+  failing endpoint, so the ECO changed nothing, and the sign-off
+  command's frozen check stops on a final layout that is its start byte
+  for byte. That item stands in `signoff/pending` as a 'tool:' row, and
+  the own check `make capture-unchanged` (the ECO's DEF is the released
+  DEF byte for byte) stands in for it.
+
+The project's own checks passed on both layouts: the clock report meets
 every target, the scan shift simulation passes all 8 chains, the
-four-state reset simulation passes, and the placement and utilization
-checks pass. No item stands in `signoff/pending`. The RTL is frozen at
-commit `94dc505` with LANES = 4. The commits after `9817521` add only run
-records, documents and the recorded figures (`runs/signoff.csv`). Every
-figure below comes from run r12 unless the run column names another
-(runs/runs.rst).
+four-state reset simulation passes, and the placement, utilization and
+capture-unchanged checks pass. The hand-off views come from the capture
+ECO's database, `build/capture/eco/fleurance_msd.odb`, which is the 1.0
+database unchanged. The RTL is frozen at commit `94dc505` with LANES = 4.
+The commits after `2da3794` add only run records, documents and the
+recorded figures (`runs/signoff.csv`).
+
+**Release 1.0** is commit `9817521`: `make signoff` on a fresh clone of
+it gave `SIGNOFF PASS fleurance_msd: 29 passed` (run r12, 97 minutes),
+with functional mode and scan shift signed off and capture constrained
+by neither. No tag marks either release; each is named by its commit.
+
+Every figure below comes from run r12 unless the run column names
+another (runs/runs.rst); run r15 gave the same figures for the 1.0
+layout.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -43,7 +66,10 @@ figure below comes from run r12 unless the run column names another
 | setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.504 / +1.943 / +2.518 ns | r12 | met |
 | hold, func, ss / tt / ff | 0 or more | +0.477 / +0.199 / +0.100 ns | r12 | met |
 | setup / hold, shift, worst corner | 0 or more | +9.903 / +0.092 ns | r12 | met |
-| uncertainty, setup / hold | 0.33 / 0.05 ns | in both SDCs, sdc check passes | r12 | met |
+| setup, capture, ss / ff | 0 or more | +9.903 / +16.093 ns | r15 | met |
+| hold, capture, ss / ff | 0 or more | +0.406 / +0.092 ns | r15 | met |
+| capture ECO, frozen (ports, pins, pin order, outline, placement, clock tree, logic) | unchanged but sizes and buffers | no change: the ECO's DEF is the released DEF byte for byte (own check); the sign-off check refuses identical layouts | r15 | open, tool: row |
+| uncertainty, setup / hold | 0.33 / 0.05 ns | in the SDC of every mode, sdc check passes | r12, r15 | met |
 | insertion delay, gated regions, ss | 3.5 ns or less | 2.62 to 3.36 ns (0.96 to 1.21 at ff) | r12 | met |
 | insertion delay, interface region, ss | 1.8 ns or less | 1.35 ns (0.51 at ff) | r12 | met |
 | skew within each region, ss | 0.6 ns or less | 0.17 to 0.55 ns | r12 | met |
