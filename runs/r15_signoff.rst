@@ -101,3 +101,12 @@ without supply pins, ``fleurance_msd_func.sdc``,
 ``fleurance_msd_shift.sdc`` and ``fleurance_msd_capture.sdc``, the
 database, the GDS and the clock report. The capture SDC differs from the
 shift SDC only in the case analysis of ``scan_en``.
+
+The handoff check passed at each corner (the abstract and the model
+agree, 163 signal pins on the die edge, 130 supply shapes on met5), and
+the clock report on the ECO's database with the views' parasitics
+passed. ``make compare-views`` in the same folder timed the block and
+each model on the same ports: with the block's 5% derates applied at the
+top, every arc of the models lay within 6 ps of the block at all three
+corners, as in run r08, and the clock-to-output arcs without the derate
+differed by up to 229 ps at ss.
