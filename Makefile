@@ -170,6 +170,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/growth.mk
 include tools/eco.mk
+include tools/measure.mk
 
 # ------------------------------------------------------------------
 # GDS

@@ -32,6 +32,7 @@ r13   2bf1eeb   ECO            4     78,069  +0.178   0.000    +0.133   0       
 r12   9817521   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 r14   f87f6d0   ECO (capture)  4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 r15   2da3794   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
+r16   4aa2580   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   release 1.1's RTL at 8 lanes
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -65,3 +66,5 @@ placement count placed standard cells without taps and macros.
   capture ECO, and a trial of its repair.
 * ``r15_signoff.rst``: the release 1.1 sign-off run of both
   configurations from a checkout, and the views from the ECO's database.
+* ``r16_lanes8_measurement.rst``: release 1.1's RTL at eight lanes, the
+  measurement before the full-rate derivative.
