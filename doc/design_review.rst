@@ -115,6 +115,62 @@ C4   chains 5 and 7 need a latch back into clk_core low      a latch at every ch
      as well                                                                                                  ``structure`` lists 5 latches
 ==== ============================================== ======== ================================================ ==========================================
 
+The full-rate derivative (specification, section 15) changes the
+architecture, so its plan had the same kind of review, whose findings
+D1 to D5 are listed in the following table with the fix and the run that
+covers each.
+
+==== ============================================== ======== ================================================ ==========================================
+id   failing case                                   severity fix                                              covered by
+==== ============================================== ======== ================================================ ==========================================
+D1   no headroom in the lanes below a period of     high     accepted range stated as periods of 4.000 or     ``workload`` at 8 lanes (no history drop,
+     4.000: at 3.998 a channel's history fills               more; below it an over-rate case whose drops     latency figure); over-rate phase of
+     after about 320,000 cycles                              and flags the testbench predicts                 ``workload`` at 8 lanes (drops predicted)
+D2   a band spread into the east end breaks the     medium   band at 1.x density, east of it free of logic;   clock report at placement and on the
+     3.5 ns insertion target                                 regions budgeted from the band length, 0.1 ns    routed derivative
+                                                             won back on the longest trunk
+D3   release 1.x rebuilt from changed RTL moves     medium   1.x built from its own files unchanged; the      CI checksum check of 1.x's inputs, and
+     synthesis, placement and the names that the             derivative's units, top and settings in files    its run on a changed file
+     ECO and configurations look up                          of their own
+D4   the history prediction loses its fixed offset  medium   both queues serve in pipe order with equal       over-rate phase of ``workload`` at 8
+     when two symbols end in one cycle                       waits (section 15.6)                             lanes, drops predicted from the words
+D5   the workload's spread of 0.002 read as a       low      section 15 gives frequency offsets at a period   as D1
+     spread of periods                                       of 4.000, and periods of 4.000 or more
+==== ============================================== ======== ================================================ ==========================================
+
+The specification of the derivative (section 15 and interface section 10)
+was then reviewed before its RTL by a reader who had no part in it and was
+given the requirements and the specification only. Its findings are
+listed in the following table.
+
+==== ============================================== ======== ================================================ ==========================================
+id   failing case                                   severity fix                                              covered by
+==== ============================================== ======== ================================================ ==========================================
+V1   one channel's samples in blocks of 32 at full  medium   accepted arrival order stated: each channel's    ``workload`` (channels in turn, no
+     load fill its history at a period of 4.000,             samples spread evenly; blocks are outside the    history drop); the blocked order is not
+     though the interface promised no drop                   accepted range, and their drops are flagged      run
+V2   the floorplan contradicted the 1,400 um gate   medium   the 1,400 um rule withdrawn for the derivative;  clock report at placement and on the
+     rule and the free east end                              band end defined by its area at 1.x density;     routed derivative
+                                                             regions budgeted from the trial outline
+V3   cell estimate low (a 12 x 16 multiplier is     low      estimate raised to 75,500 by unit                first synthesis of the derivative
+     about 370 cells)
+V4   latency budget not derived: a queued word can  medium   queue wait corrected to four cycles; one         ``single`` (phase pulled back), eight
+     wait four cycles, one channel's lag from                channel's lag from its timing loop added; the    channels started together; latency
+     pull-in was left out                                    eight-channel row marked as the worst case       figure in every run that checks it
+                                                             found, not a proof
+V5   the gate enables did not cover the two queues  medium   a non-empty queue counts as a busy stage of its  ``sparse`` (gates mostly closed); RTL
+                                                             unit for gates 2 and 4                           assertions on the queues
+V6   a clear between the two queues changed the     medium   the word enters one cycle after its history      ``registers``, ``mixed`` (clears in
+     fixed offset                                            entry; a cleared symbol between them enters as   traffic)
+                                                             a cancelled entry
+V7   tap registers read in the issue cycle would    low      taps read and updated in the tap stage, the      every run at 8 lanes
+     use the new sample twice                                cycle after issue, as in release 1.x
+V8   both levels carry one module name and          low      none: the top module name and the register map   not applicable
+     revision                                                are fixed by the plan; the LANES field tells
+                                                             the derivative from release 1.x
+V9   stale reference to the 27-cycle figure         low      reference removed                                specification section 15.2
+==== ============================================== ======== ================================================ ==========================================
+
 2. Weaknesses
 =============
 

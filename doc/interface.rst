@@ -260,3 +260,36 @@ so the frequency starts midway between the two symbols' tones and ends on
 the symbol's own, and the phase moves by exactly ``0.7*pi*s[k]`` over the
 symbol. Waveform j samples the trajectory of its two symbols at
 ``tau = n/4``.
+
+10. Full-rate derivative
+========================
+
+The full-rate derivative, ``fleurance_msd_x8``, has the ports, clocks,
+resets and register map of sections 1 to 9. What is seen at them with its
+eight lanes and two issue pipes is given in the following table.
+
+======================================= =======================================================
+item                                    with the derivative
+======================================= =======================================================
+CAPABILITY                              0x0000_0188 (8 lanes, 8 channels, revision 1)
+accepted rate                           one sample in every cycle over all channels, with every
+                                        channel's symbol period 4.000 samples or more and each
+                                        channel's samples spread evenly, within one cycle of its
+                                        share of the cycles (for example, channels in turn)
+frequency-word latency                  at most 18 cycles from the symbol's last sample, at
+                                        every accepted rate, at one channel and at eight
+order of frequency words                a channel's words leave in symbol order; words of two
+                                        channels whose symbols end in one cycle leave one per
+                                        cycle, and which goes first is fixed by the block's
+                                        internal pipe order (free for the channelizer)
+ring overflow                           as section 7; at an accepted rate no ring fills
+history overflow                        as section 7; at an accepted rate no symbol is dropped
+soft decisions, registers, resets       as sections 4 to 8
+======================================= =======================================================
+
+A period below 4.000 samples at full load is above the accepted rate. At
+eight channels the histories then fill and drop symbols, and one channel
+alone fills its ring and drops samples. Samples of one channel in a block
+of 24 or more, while other channels have symbols in flight, can also fill
+that channel's history. Every such drop is flagged in STATUS as section
+7 gives.

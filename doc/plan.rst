@@ -274,10 +274,11 @@ sample, so the wait depends on the spare capacity of the interpolator. At
 the rates accepted with 4 lanes (half a sample per cycle) every channel's
 wait is short. With 8 lanes and eight channels at full load there is no
 spare capacity while the timing loops pull in, and with a symbol period of
-exactly 4.000 samples. The latency then reaches about 27 cycles, and the
-18-cycle limit holds only for locked channels whose periods lie a little
-above 4.000 samples (4.005 or more). One channel at full load keeps 12 to
-13 cycles.
+exactly 4.000 samples, so the latency then rests on the timing loops'
+phase excursions. The workload at 8 lanes gave 13 to 17 cycles over six
+seeds, and one channel at full load 13 cycles (run r16), so no bound
+below the limit can be derived at 8 lanes with one output per cycle.
+The full-rate derivative (section 15) therefore has two issue pipes.
 
 6. Metric lanes
 ===============
@@ -761,3 +762,319 @@ once more from that routed area (section 11.1) and fixed at a core of
 2,668.00 x 1,778.88 um and a die of 2,688.24 x 1,800.64 um, which the
 floorplan takes as fixed. Synthesis now names the bits of unpacked arrays
 as the sign-off command's RTL reader does, which changes no logic.
+
+15. Full-rate derivative
+========================
+
+15.1 Scope
+----------
+
+The full-rate derivative, level ``fleurance_msd_x8``, is the block at
+``LANES = 8`` with a front end that serves two outputs per cycle. It
+accepts one sample in every clk_core cycle over all channels, 22.5
+Msym/s, as one channel at 22.5 Mb/s or eight at 2.8 Mb/s. Its function is
+that of sections 2 to 10 bit for bit: every frequency word, soft decision,
+flag and register read equals the reference model's. Ports, clocks,
+resets, the register map, the seven SRAMs, the five clock regions and
+their targets are those of release 1.x. Its modes are func, shift and
+capture, and capture is timed in the normal flow. The top module is
+``fleurance_msd`` with ``LANES = 8`` in a top file of its own. The units
+that change are files of their own, and every other unit is shared with
+release 1.x, whose files do not change.
+
+This section gives only what differs from sections 2 to 14. Where it is
+silent, those sections hold.
+
+15.2 Why one output per cycle is not enough
+-------------------------------------------
+
+At eight channels and full load the interpolator must emit 4/T outputs
+per cycle summed over the channels, which is exactly 1.0 at a symbol
+period T of 4.000 samples, and more while a timing loop steps back,
+because a backward step emits an extra output without taking a sample.
+With one output per cycle there is no spare capacity, so the extra
+outputs of one channel delay all others and only the timing loops'
+phase excursions bound the backlog. Release 1.1's RTL built at
+``LANES = 8`` passes all nine testbench runs, with the largest latency
+of 15 cycles in the workload (seed 1) and 13 to 17 cycles over seeds 1
+to 6, against the limit of 18 (run r16). The figure of about 27 cycles
+that this specification gave before that run is not reproduced by any
+of them. The margin
+rests on the workload's phase excursions alone and cannot be derived, so
+the derivative gives the front end a second issue pipe, which leaves
+about half of its capacity spare at full load.
+
+15.3 Front end
+--------------
+
+The ring write side, the ring-full rule and the drop rule are those of
+section 3.1. The interpolator arithmetic and the per-channel state (taps,
+``p``, ``F``, ``rp``, ``n``, ``s``) are those of section 3.2. Two issue
+pipes, pipe 0 and pipe 1, each take at most one output per cycle, and a
+channel is served by at most one pipe in a cycle.
+
+**Prefetch.** Each channel has four prefetch registers, addressed by the
+sample index mod 4, which hold samples at and after its read pointer
+before they are issued. Two fetch pointers per channel, ``fe`` and ``fo``,
+give the next even and the next odd sample index to fetch. They are 0 and
+1 after an enable. In each cycle, port 1 of ring 0 fetches for one
+channel the sample at ``fe`` and port 1 of ring 1 the sample at ``fo``.
+A channel asks ring r for its sample x (``fe`` for ring 0, ``fo`` for
+ring 1) when
+
+.. code-block:: text
+
+   x counts in the backlog (written in an earlier cycle), and
+   x - rp < 4
+
+with ``rp`` and the write count as they stand at the start of the cycle.
+Each ring serves the asking channel with the smallest ``x - rp``, ties
+going to the lower channel number, reads address ``{c, x[5:1]}`` and
+advances that channel's pointer by 2. A sample fetched in cycle t is
+usable for issue from cycle t+2, when its data leaves the ring's read
+register. It is written to its prefetch register at the end of cycle t+2
+and is usable from there until it is issued. No output reads an SRAM in
+its own issue cycle. A fetched sample is still in the backlog until it is
+issued, so the ring-full rule counts it, and the word at the read pointer
+is never written over.
+
+**Issue.** A channel requests in cycle t when the samples ``rp`` to
+``rp + F - 1`` are usable in cycle t. The channels stand in a waiting
+order, which is channel order after ``rst_core_n``. In each cycle the
+first requesting channel in that order is served by pipe 0 and the second
+by pipe 1. Then the served channels and the channels without a request
+move to the back of the order, in the order in which they stood. A
+channel clear does not change the order. The output of pipe 0 is ahead of
+that of pipe 1 wherever the two are put in one order (pipe order). Each
+served channel updates ``p``, ``F``, ``rp``, ``n`` and ``s`` as in section
+3.2 in the issue cycle, and the issue register takes the output's samples
+from the prefetch. The step of an output with ``n = 3`` comes from a
+step-file read port of its pipe, so the file has two read ports.
+
+**Interpolator.** The two pipes carry the arithmetic of section 3.2 in
+five stages: sample selection (the issue register), tap selection and
+coefficients, and the three Horner stages. The tap registers ``T0`` to
+``T2`` of a channel are shared by both pipes. They are read and updated
+in the tap stage, the cycle after issue, by the pipe that carries the
+channel, as in release 1.x, so a channel served by pipe 0 in one cycle
+and by pipe 1 in the next finds its taps updated. An output leaves the
+interpolator five cycles after its issue.
+
+15.4 Correlators and symbol sums
+--------------------------------
+
+Each pipe's output is correlated and discriminated as in sections 4.1 and
+4.2, so the unit holds 32 real multipliers of 12 x 16 bits for the
+correlations (the three-multiplication form, which gives the same
+integers, needs 24) and two discriminators. The per-channel previous
+output and the symbol sums have one update port for each pipe. Both pipes
+have equal length, so the two outputs in any stage belong to different
+channels. At the end of a symbol (``n = 3``) the pipe's symbol enters the
+history write queue and goes to tracking. Two symbols can therefore end
+in one cycle.
+
+15.5 History write queue
+------------------------
+
+Each entry holds a channel and its symbol's four words. Up to two entries
+enter per cycle, in pipe order, and one leaves per cycle, the oldest. An
+entry that enters an empty queue leaves in the same cycle, so a single
+symbol keeps the timing of section 4.3. The entry that leaves is handled
+as the end of a symbol in section 4.3: it is written to the four banks
+at ``{2'b00, c, k[2:0]}``, or dropped whole with the history-overflow
+flag when the channel already holds eight symbols that the lanes need.
+A channel clear cancels the channel's entries, which still take their
+turn to leave. While the queue holds an entry, the correlator unit
+counts as busy for the gate enables of section 8.2, so gates 2 and 4
+stay open until it is empty.
+
+The queue never overflows. A channel ends a symbol once in four of its
+outputs, and a channel gets at most one output per cycle, so each
+channel has at most three outputs of a symbol done before any interval.
+Over L cycles the two pipes issue at most 2L outputs, so at most
+(2L + 3 x 8) / 4 = L/2 + 6 symbols end, and never more than 2L. With one
+entry leaving in every cycle of the interval, the queue holds at most
+min(2L, L/2 + 6) - L entries, which is largest at L = 4: four entries.
+The queue has four entries. An entry waits at most four cycles: eight
+symbols that end two per cycle in cycles 0 to 3 leave in cycles 0 to 7.
+
+15.6 Tracking and the frequency-word queue
+------------------------------------------
+
+Tracking takes the symbols of both pipes in one cycle and updates each
+channel's loops as in sections 5.1 and 5.2. Its per-channel state and
+the step file have one write port for each pipe, and the step file two
+read ports (section 15.3). The step of symbol k is written ten cycles
+after the interpolator issues the symbol's last output, so it is in the
+file before ``step(k + 4)`` is needed, at least twelve cycles later.
+
+The new frequency words enter the frequency-word queue in pipe order,
+one cycle after their symbols enter the history write queue, and one
+word leaves per cycle, the oldest, to the west output register. An entry
+that enters an empty queue leaves in the same cycle, so a lone word
+keeps the timing of release 1.x. A symbol whose channel is cleared
+between the two queues enters the word queue as a cancelled entry, and a
+clear cancels a channel's entries in the queue, which still take their
+turn. Both queues therefore see the same entries one cycle apart, let
+one leave per cycle, and serve in pipe order with the same waits, so
+every history write keeps the fixed offset from its symbol's frequency
+word that release 1.x has (section 13). The frequency-word queue has four
+entries by the derivation of section 15.5. While it holds an entry,
+tracking counts as busy for gate 4.
+
+15.7 Frequency-correction latency
+---------------------------------
+
+The fixed path of section 5.3 gains one cycle, the issue register
+between the prefetch and the interpolator, so it is 13 cycles. Two waits
+come on top: the front-end wait, the cycles by which an output issues
+after its last sample becomes usable, and the wait in the frequency-word
+queue.
+
+A channel's lag is the number of outputs that its timing loop has added
+ahead of its newest sample, net of those it has taken back. A backward
+timing step adds one, and a forward step, whose next output fetches two
+samples, takes one back. An output can only be caught up in a cycle in
+which the channel has no new sample, so a channel alone at full load
+keeps its lag. Its latency is 13 cycles plus its lag, which follows its
+timing loop's phase: a channel that starts at ``p = 0`` and pulls its
+phase back by up to two samples has a lag of up to two, and 15 cycles.
+The 18-cycle limit holds for one channel as long as its phase has moved
+back by no more than five samples net since its enable.
+
+At eight channels each channel takes a sample every eight cycles on
+average and can take an output in every cycle, so a lag is caught up
+within a few cycles and does not last. The waits there come from
+channels that share the two pipes and from symbols that end together.
+The worst case found is all eight channels ending their symbols within
+four cycles with both pipes busy, where the front-end wait and the word
+queue's wait add to four cycles for every word. The word queue alone can
+hold a word for up to four cycles (section 15.5), but only after words
+that left the front end without waiting. The budget is shown in the
+following table.
+
+=================================================== ============ ===========
+step                                                8 channels   1 channel
+=================================================== ============ ===========
+fixed path of section 5.3                           12           12
+issue register                                      1            1
+front-end wait and frequency-word queue together    4            0
+lag of the channel's own timing loop                0            2
+total (limit 18)                                    17           15
+=================================================== ============ ===========
+
+The eight-channel row is the worst case worked out, not a proof over
+every arrival pattern. The testbench measures the largest latency of
+every run that checks it, prints it as ``FIGURE
+frequency_latency_cycles``, and runs both the case of eight channels
+that start together and one channel that pulls its phase back.
+
+15.8 Accepted rates and arrival order
+-------------------------------------
+
+The accepted range is a symbol period of 4.000 samples or more at every
+channel, at full load, as in release 1.x. With eight lanes a slot starts
+at the first cycle at which a window is ready and four cycles have
+passed since the last slot started (section 6.4), so the lanes take at
+most one window per 4-cycle slot, which is exactly the symbol rate at a
+period of 4.000. The history banks are then the only buffer against
+bursts, and a backlog that pull-in leaves does not drain at exactly
+4.000.
+
+The channelizer delivers the channels' samples interleaved. The
+accepted arrival order at full load with several channels is one in
+which a channel's samples are spread evenly, each within one cycle of
+its own share of the cycles (for example, channels in turn). Samples of
+one channel that arrive in a block of 24 or more while the other
+channels also have symbols in flight can fill that channel's history
+even at a period of 4.000, because the sequencer serves the other
+channels in turn while the block's symbols end every four cycles. Such
+an order is outside the accepted range, and its drops follow section
+4.3 and are flagged.
+
+A period below 4.000 at full load is an over-rate case. At eight channels
+and 3.998 samples, symbols arrive at 0.250125 per cycle against 0.25
+served, so a channel's history fills after about 320,000 cycles and then
+drops a symbol about every 64,000 cycles, by the rule of section 4.3. One
+channel alone at a period below 4.000 needs more than one output per
+cycle, so its backlog grows by about 4/T - 1 samples a cycle until its
+ring is full and samples are dropped by the rule of section 3.1. The
+testbench predicts both kinds of drop and their flags, with periods far
+enough below 4.000 that the drops come within a short run.
+
+15.9 History occupancy
+----------------------
+
+A channel's history occupancy is the number of its written symbols that
+no window has taken yet. At eight channels, a period of 4.000 and the
+accepted order, each channel writes a symbol every 32 cycles, and the
+slot sequencer's round over eight ready channels also takes 32 cycles, so
+the occupancy neither drains nor grows. It keeps the value that the
+channels' phases and the pipes' order leave. A channel is served within
+one round of the sequencer, in which it writes at most one more symbol,
+so the occupancy stays at one or two symbols, plus one for each 32 cycles
+by which a front-end backlog brings a channel's symbols forward. The
+history holds up to six such symbols before it drops one (section 4.3).
+Release 1.1's RTL at eight lanes gave one or two (run r16). The largest
+occupancy measured per channel is recorded in runs/ with each full-load
+run of the derivative.
+
+15.10 Cells by unit
+-------------------
+
+The derivative is estimated at about 76,000 synthesized cells, with a
+sign-off ceiling of 140,000. The estimate by unit is shown in the
+following table, with release 1.1's RTL at ``LANES = 8`` (61,007 cells,
+run r01) as its base. A 12 x 16 multiplier takes about 370 cells.
+
+=================================================== ==========
+unit                                                cells
+=================================================== ==========
+release 1.1's RTL at 8 lanes                        61,000
+front end: prefetch (768 flops and their             5,000
+selection), second Horner pipe, second tap write
+port
+correlators: 16 more multipliers, second            8,000
+discriminator, second sum port, history write
+queue (524 flops)
+tracking: second loop datapath, step-file ports,    1,500
+frequency-word queue
+total                                               75,500
+=================================================== ==========
+
+15.11 Floorplan and clock budget
+--------------------------------
+
+The macro rows, their orientation and the pin edges are those of section
+11.2. The band of logic keeps release 1.x's placement density and its
+west-to-east order, and grows east by the added cell area and no more.
+The core east of the band's end stays free of logic, because a band
+spread out at a lower density lengthens every gated region's tree (run
+r10). The trial outline comes from the first synthesis's cell area at
+46% utilization and 1.5:1, wide, with the growth to the routed block that
+release 1.x showed (run r11). The outline is derived again at the RTL
+freeze from the routed cell, tap and macro area of the first full pass.
+
+In release 1.x the farthest gated region reached 3.364 ns of insertion
+at ss against 3.5 ns, with every gate within 1,400 um of the clock mux
+(section 8.1). At about 0.22 ns per 400 um of trunk at ss, the 136 ps of
+margin covers about 250 um of added trunk. At 76,000 cells the core is
+about 9% higher than release 1.x's and the band about 16 to 22% longer,
+which moves the farthest gates 220 to 300 um east, to about 1,650 um
+from the mux and 3.49 to 3.53 ns. Section 8.1's 1,400 um therefore does
+not hold for the derivative. Each region's insertion is budgeted from
+the band length of the trial outline before placement, and at least
+0.1 ns is won back on the longest trunk by a measure of the tree
+structure, which the derivative's flow records with its figures at
+placement and on the routed block.
+
+15.12 Test and verification
+---------------------------
+
+Scan, the three modes and the own checks are those of section 12 and 13.
+The testbench's ring follower follows the rule of section 15.3 with eight
+lanes (prefetch, two pipes and the waiting order) and that of section 3.2
+with four. An over-rate run at eight lanes predicts the ring and history
+drops of section 15.8. Every run that checks latency prints the largest
+frequency-correction latency as ``FIGURE frequency_latency_cycles``. The
+reference model is unchanged.
