@@ -275,10 +275,10 @@ the rates accepted with 4 lanes (half a sample per cycle) every channel's
 wait is short. With 8 lanes and eight channels at full load there is no
 spare capacity while the timing loops pull in, and with a symbol period of
 exactly 4.000 samples, so the latency then rests on the timing loops'
-phase excursions. The workload at 8 lanes gave 13 to 17 cycles over six
-seeds, and one channel at full load 13 cycles (run r16), so no bound
-below the limit can be derived at 8 lanes with one output per cycle.
-The full-rate derivative (section 15) therefore has two issue pipes.
+phase excursions. Eight channels that pull their phases back together
+reach 32 to 35 cycles at 8 lanes, while one channel at full load keeps
+14 cycles (run r16). The full-rate derivative (section 15) therefore has
+two issue pipes.
 
 6. Metric lanes
 ===============
@@ -795,14 +795,13 @@ because a backward step emits an extra output without taking a sample.
 With one output per cycle there is no spare capacity, so the extra
 outputs of one channel delay all others and only the timing loops'
 phase excursions bound the backlog. Release 1.1's RTL built at
-``LANES = 8`` passes all nine testbench runs, with the largest latency
-of 15 cycles in the workload (seed 1) and 13 to 17 cycles over seeds 1
-to 6, against the limit of 18 (run r16). The figure of about 27 cycles
-that this specification gave before that run is not reproduced by any
-of them. The margin
-rests on the workload's phase excursions alone and cannot be derived, so
-the derivative gives the front end a second issue pipe, which leaves
-about half of its capacity spare at full load.
+``LANES = 8`` passed release 1.1's nine testbench runs, with the largest
+latency of 13 to 17 cycles over six seeds of the workload, whose
+channels start at the right timing. With eight channels that pull their
+phases back by about two samples together it reaches 32 to 35 cycles
+against the limit of 18 (run r16). The derivative therefore gives the
+front end a second issue pipe, which leaves about half of its capacity
+spare at full load.
 
 15.3 Front end
 --------------

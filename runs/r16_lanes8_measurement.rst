@@ -16,7 +16,8 @@ models for the clock gates and muxes.
 1. Results
 ==========
 
-Every run passed, as the following table shows. The latency is the
+With release 1.1's testbench (commit 8972d42) every run passed, as the
+following table shows. The latency is the
 testbench's largest frequency-correction latency of the run, from the
 symbol's last sample at the west port to its word, in clk_core cycles.
 
@@ -59,18 +60,43 @@ limit at worst, and a bound cannot be derived. The history occupancy
 stayed at one or two symbols, so the history banks are not what limits
 eight lanes at these rates.
 
-3. What followed
+3. With the testbench of the derivative
+=======================================
+
+The testbench was then changed from the specification of the derivative
+(commit 5b955d5): its workload adds eight channels that are enabled
+together and pull their timing phases back by about two samples, its
+single run one channel that does the same, and its period_below run an
+over-rate part at eight channels after the two-pipe ring rule. The same
+target on release 1.1's RTL at eight lanes then gave the following
+results.
+
+===================== ====== ================================================================
+run                   result failing line or figure
+===================== ====== ================================================================
+workload, seeds 1-6   fail   "frequency word 19 cycles after the last sample" and up to 35
+                             cycles in the eight-channel pull-in case (32 to 35 over seeds)
+single                pass   14 cycles with a pull-back of 1.94 samples
+period_below          fail   "frequency word -698, expected -699" once channel 0's ring
+                             fills: the one-pipe front end does not follow the two-pipe
+                             ring rule that the testbench now applies at eight lanes
+other six runs        pass
+===================== ====== ================================================================
+
+Eight channels that pull in together each add outputs while no pipe has
+spare capacity, and the backlog adds up to 32 to 35 cycles of latency,
+as the plan expected (about 27). One channel alone stays at 14 cycles.
+
+4. What followed
 ================
 
-The specification's section 5.3 now gives these figures, and the
+The specification's sections 5.3 and 15.2 give these figures, and the
 full-rate derivative keeps its plan of two issue pipes, which leaves
-about half of the front end's capacity spare at full load and gives a
-derived budget (specification, section 15.7).
+about half of the front end's capacity spare at full load (specification,
+section 15.7).
 
-4. Not run
+5. Not run
 ==========
 
-No run here pulls the timing loops in from a large initial timing error,
-which the earlier figure of 27 cycles may have come from. The over-rate
-case at eight channels (periods below 4.000) was not run, because the
-testbench predicts no history drop at eight lanes yet.
+The first set of runs has no pull-in from a large timing error, and no
+over-rate case at eight channels, which the testbench did not have then.
