@@ -4,6 +4,39 @@
 
 include flow/config.mk
 
+# ------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------
+
+# Release 1.x by default. LEVEL=x8 builds the full-rate derivative
+# from its own design file, settings and scripts into its own build
+# folder, and judges it by its own sign-off configuration.
+LEVEL ?=
+
+ifeq ($(LEVEL),x8)
+include flow/x8/config.mk
+ifeq ($(DESIGN_FILE),design.json)
+$(info x8: the release RTL of design.json stands in, at LANES = 8)
+endif
+BUILD          ?= build/x8
+LANES          ?= 8
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME)_x8.toml
+EARLY_OUT      ?= build/signoff/x8_early
+EARLY_FLAGS     = -D build=$(BUILD)
+PICTURE        ?= doc/x8/layout_placed.png
+ROUTED_PICTURE ?= doc/x8/layout.png
+ECO_BUILD      ?= $(BUILD)/capture
+override CHECKS_DIR := $(BUILD)/checks
+
+# Capture is timed by the flow's own stages from the first tree on
+LEVEL_SDC       = $(CAPTURE_SDC)
+else ifneq ($(LEVEL),)
+$(error LEVEL=$(LEVEL) is not a level: leave it empty for release 1.x or give x8)
+endif
+
+# The flow scripts of the level by name, its own where it has one
+scripts = $(foreach name,$(1),$(firstword $(wildcard $(if $(LEVEL),flow/$(LEVEL)/$(name).tcl)) flow/$(name).tcl))
+
 DESIGN     := $(DESIGN_NAME)
 BUILD      ?= build/flow
 THREADS    ?= 4
@@ -63,19 +96,39 @@ ECO_DEF     := $(ECO_BUILD)/eco/$(DESIGN).def
 ECO_V       := $(ECO_BUILD)/eco/$(DESIGN).v
 ECO_SPEF    := $(ECO_BUILD)/eco/slow.spef $(ECO_BUILD)/eco/fast.spef
 ECO_GDS     := $(ECO_BUILD)/final/$(DESIGN).gds
-PICTURE    := doc/layout_placed.png
-ROUTED_PICTURE := doc/layout.png
+PICTURE    ?= doc/layout_placed.png
+ROUTED_PICTURE ?= doc/layout.png
 
 export DESIGN THREADS SEED TECH_LEF CELL_LEF PLATFORM_DIR NETLIST FUNC_SDC SHIFT_SDC CAPTURE_SDC
 export SLOW_LIBS FAST_LIBS SRAM_LEFS RULES_SLOW RULES_FAST
-export FLOW_DIR := $(CURDIR)/flow
 export ECO_DIR  := $(CURDIR)/eco
+
+# A level's stages run from a folder of scripts in its build folder:
+# those of flow/, with the level's own in place of the shared ones of
+# the same name. The copies change only with their sources.
+ifeq ($(LEVEL),)
+export FLOW_DIR := $(CURDIR)/flow
+LEVEL_SCRIPTS :=
+else
+LEVEL_DIR     := $(BUILD)/scripts
+LEVEL_SCRIPTS := $(sort $(patsubst flow/%,$(LEVEL_DIR)/%,$(wildcard flow/*.tcl)) \
+                        $(patsubst flow/$(LEVEL)/%,$(LEVEL_DIR)/%,$(wildcard flow/$(LEVEL)/*.tcl)))
+export FLOW_DIR := $(abspath $(LEVEL_DIR))
+
+$(LEVEL_DIR)/%.tcl: flow/$(LEVEL)/%.tcl FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(LEVEL_DIR)/%.tcl: flow/%.tcl FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+endif
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
         lanes-check function ci signoff handoff clean FORCE \
         capture capture-before capture-gds capture-checks early-capture capture-unchanged \
-        capture-unchanged-fails
+        capture-unchanged-fails release-sums release-check release-check-fails ci-x8 clock-budget
 
 all: timing check-floorplan
 
@@ -111,40 +164,44 @@ endef
 $(SUMS)/synth.sum: $(RTL) $(FUNC_SDC) $(SRAM_LIBS) tools/synth.tcl FORCE
 	$(call content_sum,$(PARAMETERS) $(SEED))
 
-$(SUMS)/floorplan.sum: $(NETLIST) $(SRAM_LEFS) $(SLOW_LIBS) flow/floorplan.tcl flow/pins.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/floorplan.sum: $(NETLIST) $(SRAM_LEFS) $(SLOW_LIBS) $(call scripts,floorplan pins common settings) FORCE
 	$(call content_sum,)
 
-$(SUMS)/pdn.sum: $(FLOORPLAN) flow/pdn.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/pdn.sum: $(FLOORPLAN) $(call scripts,pdn common settings) FORCE
 	$(call content_sum,)
 
-$(SUMS)/scan.sum: $(GRID) flow/scan.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/scan.sum: $(GRID) $(call scripts,scan common settings) FORCE
 	$(call content_sum,)
 
-$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) flow/place.tcl flow/stitch.tcl flow/pins.tcl flow/clocks.tcl flow/common.tcl flow/settings.tcl FORCE
+$(SUMS)/place.sum: $(SCAN) $(FUNC_SDC) $(SLOW_LIBS) $(call scripts,place stitch pins clocks common settings) FORCE
 	$(call content_sum,)
 
-$(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) flow/timing.tcl flow/settings.tcl FORCE
+$(SUMS)/timing.sum: $(PLACED) $(FUNC_SDC) $(SLOW_LIBS) $(call scripts,timing settings) FORCE
 	$(call content_sum,)
 
-LATE_STAGE := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS) flow/corners.tcl flow/shift.tcl \
-              flow/rc.tcl flow/clocks.tcl flow/summary.tcl flow/common.tcl flow/settings.tcl
+LATE_STAGE := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIBS) $(FAST_LIBS) $(call scripts,corners shift \
+              rc clocks summary common settings) $(LEVEL_SDC)
 
-$(SUMS)/cts.sum: $(PLACED) $(LATE_STAGE) flow/cts.tcl flow/tree.tcl FORCE
+$(SUMS)/cts.sum: $(PLACED) $(LATE_STAGE) $(call scripts,cts tree) FORCE
 	$(call content_sum,)
 
-$(SUMS)/groute.sum: $(TREE) $(LATE_STAGE) flow/groute.tcl FORCE
+$(SUMS)/groute.sum: $(TREE) $(LATE_STAGE) $(call scripts,groute) FORCE
 	$(call content_sum,)
 
-$(SUMS)/route.sum: $(GROUTED) $(LATE_STAGE) flow/route.tcl FORCE
+$(SUMS)/route.sum: $(GROUTED) $(LATE_STAGE) $(call scripts,route) FORCE
 	$(call content_sum,)
 
-$(SUMS)/report.sum: $(ROUTED) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) flow/report.tcl FORCE
+$(SUMS)/report.sum: $(ROUTED) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) $(call scripts,report) FORCE
 	$(call content_sum,)
 
-$(SUMS)/eco.sum: $(ROUTED) $(ROUTED_RPT) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) flow/eco.tcl FORCE
+$(SUMS)/eco.sum: $(ROUTED) $(ROUTED_RPT) $(LATE_STAGE) $(RULES_SLOW) $(RULES_FAST) $(call scripts,eco) FORCE
 	$(call content_sum,)
 
 FORCE:
+
+# The copies of a level's scripts stand before any of its stages runs
+$(addprefix $(SUMS)/,floorplan.sum pdn.sum scan.sum place.sum timing.sum cts.sum groute.sum route.sum \
+                     report.sum eco.sum): | $(LEVEL_SCRIPTS)
 
 # ------------------------------------------------------------------
 # Run-time SRAM views
@@ -170,6 +227,12 @@ include tools/checks.mk
 include tools/handoff.mk
 include tools/growth.mk
 include tools/eco.mk
+ifneq ($(LEVEL),)
+include tools/levels.mk
+
+# The checks that read the level's settings need its copies as well
+clock-report clock-report-trial clock-report-fails $(TRIAL_DB): | $(LEVEL_SCRIPTS)
+endif
 include tools/measure.mk
 
 # ------------------------------------------------------------------
@@ -205,19 +268,23 @@ picture: $(PICTURE)
 routed-picture: $(ROUTED_PICTURE)
 
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(PLACED_DEF) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $@ -colors 16 PNG8:$@
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PLACED_DEF=$(FINAL_DEF) \
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	convert $@ -resize 1000x -colors 16 PNG8:$@
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
+EARLY_OUT ?= build/signoff/early
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT) -j $(THREADS) $(EARLY_FLAGS)
 
 # The capture constraints on the same placed block
 early-capture: $(PLACED_DEF)
@@ -229,7 +296,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
 
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(call scripts,settings) \
                    --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # Utilization is the routed block's, since the trees and repairs add
@@ -240,6 +307,14 @@ check-floorplan: $(PLACED_DEF)
 
 check-utilization: $(FINAL_DEF)
 	$(CHECK_FLOORPLAN) --only utilization $(FINAL_DEF)
+
+# Each region's insertion estimated from the placed block against the
+# budget and limits of the level's settings, which only the derivative
+# sets. The report stays beside the placed block.
+clock-budget: $(PLACED_DEF) $(SRAM_LEFS)
+	@python3 scripts/clock_budget.py --settings $(call scripts,settings) --lib $(SLOW_LIB) \
+	    --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(PLACED_DEF) \
+	    > $(BUILD)/place/clock_budget.rpt; status=$$?; cat $(BUILD)/place/clock_budget.rpt; exit $$status
 
 # A pin moved to the wrong edge must be refused, and the same case
 # with the pin on its own edge must pass
@@ -279,10 +354,56 @@ capture-unchanged-fails: $(FINAL_DEF) tests/cases/capture_resized_flop.sed
 	@echo "capture-unchanged refused the resized register"
 
 # ------------------------------------------------------------------
+# Release inputs
+# ------------------------------------------------------------------
+
+# Release 1.1 must build as released, so its inputs are held to the
+# sums of its commit. RTL files are read by a wildcard, so none may be
+# added either. The Makefile carries every level and is left out.
+RELEASE        := 1.1
+RELEASE_COMMIT := 2da3794
+RELEASE_SUMS   := tests/release_$(RELEASE).sha256
+RELEASE_INPUTS := rtl/*.sv constraints/*.sdc design.json flow/config.mk flow/*.tcl flow/gds.py \
+                  signoff/fleurance_msd*.toml eco/*.tcl tools/synth.tcl tools/tools.mk tools/eco.mk
+RELEASE_CASE   := build/release_check
+
+release-sums:
+	python3 scripts/release_sums.py write --commit $(RELEASE_COMMIT) --release $(RELEASE) \
+	    --output $(RELEASE_SUMS) --closed 'rtl/*.sv' \
+	    --note 'The Makefile is left out, since it carries the derivative too. A' \
+	    --note 'change to it is judged by building the release again and comparing' \
+	    --note 'its routed DEF with the released one byte for byte.' \
+	    $(foreach pattern,$(RELEASE_INPUTS),'$(pattern)')
+
+release-check:
+	python3 scripts/release_sums.py check $(RELEASE_SUMS)
+
+# A copy of the inputs with one setting changed and one RTL file added
+# must be refused for both
+release-check-fails: tests/cases/release_setting_changed.sed
+	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)
+	tar cf - $$(grep -v '^#' $(RELEASE_SUMS) | awk '{print $$2}') | tar xf - -C $(RELEASE_CASE)
+	sed -i -f tests/cases/release_setting_changed.sed $(RELEASE_CASE)/flow/settings.tcl
+	cp rtl/msd_sync.sv $(RELEASE_CASE)/rtl/msd_spare.sv
+	@if cmp -s flow/settings.tcl $(RELEASE_CASE)/flow/settings.tcl; then \
+	    echo "release_setting_changed.sed changed nothing"; exit 1; fi
+	@if python3 scripts/release_sums.py check --root $(RELEASE_CASE) $(RELEASE_SUMS) \
+	        > $(RELEASE_CASE)/check.log 2>&1; then \
+	    cat $(RELEASE_CASE)/check.log; echo "release-check passed a changed copy"; exit 1; fi
+	@grep "FAIL flow/settings.tcl differs" $(RELEASE_CASE)/check.log
+	@grep "FAIL rtl/msd_spare.sv is new" $(RELEASE_CASE)/check.log
+	@echo "release-check refused the changed setting and the added RTL file"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 ci: function lanes-check place equivalence early early-capture check-floorplan check-floorplan-fails
+
+# The derivative through placement, its early sign-off in every mode
+# and its floorplan and scan check, with release 1.1's inputs held
+ci-x8: release-check release-check-fails
+	$(MAKE) LEVEL=x8 place early check-floorplan
 
 # ------------------------------------------------------------------
 # Sign-off
