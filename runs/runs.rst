@@ -33,6 +33,8 @@ r12   9817521   sign-off       4     82,884  +0.504   0.000    +0.092   0       
 r14   f87f6d0   ECO (capture)  4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 r15   2da3794   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core
 r16   4aa2580   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   release 1.1's RTL at 8 lanes
+r17   eba9970   placement      8     108,782 -0.304   -0.304   -0.960   n/m      n/m   41.83% of 5.783 mm2 core
+r17   eba9970   placement      8     72,325  -0.011   -0.011   -0.956   n/m      n/m   42.40% of 4.950 mm2 core, release 1.1's RTL
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -68,3 +70,6 @@ placement count placed standard cells without taps and macros.
   configurations from a checkout, and the views from the ECO's database.
 * ``r16_lanes8_measurement.rst``: release 1.1's RTL at eight lanes, the
   measurement before the full-rate derivative.
+* ``r17_derivative_placement.rst``: the full-rate derivative and release
+  1.1's RTL at eight lanes through placement, the trial outline, the
+  clock budget and the paired trunk of G3.

@@ -126,6 +126,19 @@ netlists with and without supply pins, the SDC of each of the three
 modes, the clock report, the database and the GDS), and `make growth` the
 cell-area growth by class.
 
+`make release-check` holds release 1.1's build inputs to the sums of its
+commit in `tests/release_1.1.sha256` (written by `make release-sums`), and
+`make release-check-fails` shows it refusing a changed copy. The
+full-rate derivative `fleurance_msd_x8` is built by the same targets with
+`LEVEL=x8`, from the RTL list of `designs/fleurance_msd_x8.json`, its
+settings and scripts in `flow/x8/` and its sign-off configuration
+`signoff/fleurance_msd_x8.toml`, into `build/x8`. `DESIGN_FILE=design.json`
+builds release 1.1's RTL at eight lanes in its place. `make ci-x8` runs
+the release check, the derivative through placement, its early sign-off
+in all three modes and its placement check, and `make LEVEL=x8
+clock-budget` estimates each clock region's insertion on the placed
+derivative.
+
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges the design,
@@ -142,12 +155,12 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file; top `fleurance_msd` |
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | scan shift and reset testbenches, broken inputs for the own checks |
+| `tests/` | scan shift and reset testbenches, broken inputs for the own checks, sums of release 1.1's inputs |
 | `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view, GDS and report scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view, GDS and report scripts; the derivative's own in `flow/x8/` |
 | `eco/` | the capture ECO on the released database, and its capture constraints for the views |
 | `tools/` | tool commands (make includes, synthesis script) |
-| `scripts/` | placement check, clock report, growth and view comparison |
-| `signoff/` | the two sign-off configurations (release 1.0 and the capture ECO), their shared part, locked limits, pending items |
+| `scripts/` | placement check, clock report, growth and view comparison, clock budget, release sums |
+| `signoff/` | the two sign-off configurations (release 1.0 and the capture ECO), their shared part, the derivative's configuration, locked limits, pending items |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `doc/` | specification, interface, integration notes, design review, layout pictures |
