@@ -128,7 +128,7 @@ endif
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
         lanes-check function ci signoff handoff clean FORCE \
         capture capture-before capture-gds capture-checks early-capture capture-unchanged \
-        capture-unchanged-fails release-sums release-check release-check-fails ci-x8 clock-budget
+        capture-unchanged-fails release-sums release-check release-check-fails ci-release ci-x8 clock-budget
 
 all: timing check-floorplan
 
@@ -293,8 +293,10 @@ early-capture: $(PLACED_DEF)
 # Testbench, sign-off's checks of the sources, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
+FUNCTION_OUT ?= build/signoff/$(if $(LEVEL),$(LEVEL)_)function
+
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(FUNCTION_OUT) -j $(THREADS)
 
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings $(call scripts,settings) \
                    --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
@@ -398,12 +400,35 @@ release-check-fails: tests/cases/release_setting_changed.sed
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: function lanes-check place equivalence early early-capture check-floorplan check-floorplan-fails
+# Both levels side by side, each on CI_THREADS threads. Each side runs
+# to its end, and the target fails if either did.
+CI_THREADS ?= 4
+CI_SIDES   := ci-release ci-x8
 
-# The derivative through placement, its early sign-off in every mode
-# and its floorplan and scan check, with release 1.1's inputs held
-ci-x8: release-check release-check-fails
-	$(MAKE) LEVEL=x8 place early check-floorplan
+ci:
+	@mkdir -p build
+	@status=0; \
+	for side in $(CI_SIDES); do \
+	    { $(MAKE) $$side THREADS=$(CI_THREADS) > build/$$side.log 2>&1; echo $$? > build/$$side.rc; } & \
+	done; \
+	wait; \
+	for side in $(CI_SIDES); do \
+	    echo "==== $$side: exit $$(cat build/$$side.rc)"; cat build/$$side.log; \
+	    [ "$$(cat build/$$side.rc)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.x: its function checks with the shared testbench, flow
+# through placement, equivalence, early sign-off of both
+# configurations, its placement check, and its inputs held to the sums
+# of release 1.1
+ci-release: release-check release-check-fails function lanes-check place equivalence early early-capture \
+            check-floorplan check-floorplan-fails
+
+# The derivative: function checks, flow through placement, equivalence,
+# its early sign-off in every mode and its floorplan and scan check
+ci-x8:
+	$(MAKE) LEVEL=x8 function place equivalence early check-floorplan
 
 # ------------------------------------------------------------------
 # Sign-off
