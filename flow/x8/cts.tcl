@@ -171,8 +171,8 @@ detailed_placement
 # Interface tap and trunk
 # ------------------------------------------------------------------
 
-# The clk_core mux drives the interface region's branches and two
-# trunk drivers, west and east, all beside it. The interface region is
+# The clk_core mux drives the interface region's branches and the
+# trunk drivers, all beside it. The interface region is
 # thereby clocked ahead of the gated regions, which add the trunk and
 # their gate.
 source $::env(FLOW_DIR)/tree.tcl
@@ -192,47 +192,52 @@ foreach iterm [$root_net getITerms] {
         lappend interface_pins $pin
     }
 }
-set branches [build_star $root_net $interface_pins clock_interface $clock_leaf_size $clock_branch_leaves 0 \
+set branches [build_star $root_net $interface_pins clock_interface $clock_leaf_size $clock_interface_leaves 0 \
     $clock_tree_buffer $root_point $clock_branch_reach $clock_relay_distance]
 puts "cts: interface region, $branches branches at the mux"
 
-# A paired region's trunk is driven by an inverter beside the mux,
-# and a second inverter beside the gate restores the rising edge, so
-# the gate sees a sharp edge at the end of a long wire. The pair
-# stands in for the region's clkbuf_16.
-set pair_driver  [[ord::get_db] findMaster $trunk_pair_driver]
-set pair_restore [[ord::get_db] findMaster $trunk_pair_restore]
+# The paired regions share one trunk. A clkinv_16 beside the mux
+# drives the wire past their gates, and a clkinv_4 beside each gate
+# restores the rising edge, so the gate sees a sharp edge at the end
+# of a long wire. The pair stands in for the regions' clkbuf_16s.
 set buffered {}
-set trunk_nets {}
+set paired   {}
 foreach entry $gate_entries {
-    lassign $entry pin x y
-    set gate [$block findInst [file dirname $pin]]
-    regexp {u_gate(\d+)} [$gate getName] -> number
-    if {"G$number" ni $trunk_pair_regions} {
+    regexp {u_gate(\d+)} [lindex $entry 0] -> number
+    if {"G$number" in $trunk_pair_regions} {
+        lappend paired $entry
+    } else {
         lappend buffered $entry
-        continue
     }
-    set wire    [odb::dbNet_create $block "clock_pair_wire_$number"]
-    set edge    [odb::dbNet_create $block "clock_pair_edge_$number"]
-    set driver  [odb::dbInst_create $block $pair_driver "clock_pair_driver_$number"]
-    set restore [odb::dbInst_create $block $pair_restore "clock_pair_restore_$number"]
+}
+
+set trunk_nets {}
+if {[llength $paired]} {
+    set wire   [odb::dbNet_create $block clock_pair_wire]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_pair_driver] clock_pair_driver]
     [$driver findITerm A] connect $root_net
     [$driver findITerm Y] connect $wire
+    lassign $root_point root_x root_y
+    lassign [centre $paired] x y
+    set distance [expr {max(hypot($x - $root_x, $y - $root_y), 1.0)}]
+    set step [expr {min($clock_branch_reach * $size, $distance) / $distance}]
+    $driver setLocation [expr {round($root_x + ($x - $root_x) * $step)}] [expr {round($root_y + ($y - $root_y) * $step)}]
+    $driver setPlacementStatus PLACED
+    lappend trunk_nets [$wire getName]
+}
+foreach entry $paired {
+    set gate [$block findInst [file dirname [lindex $entry 0]]]
+    regexp {u_gate(\d+)} [$gate getName] -> number
+    set edge    [odb::dbNet_create $block "clock_pair_edge_$number"]
+    set restore [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_pair_restore] "clock_pair_restore_$number"]
     [$restore findITerm A] connect $wire
     [$restore findITerm Y] connect $edge
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $edge
-
-    lassign $root_point root_x root_y
-    set distance [expr {max(hypot($x - $root_x, $y - $root_y), 1.0)}]
-    set step [expr {min($clock_branch_reach * $size, $distance) / $distance}]
-    $driver setLocation [expr {round($root_x + ($x - $root_x) * $step)}] [expr {round($root_y + ($y - $root_y) * $step)}]
-    $driver setPlacementStatus PLACED
     $restore setLocation {*}[$gate getLocation]
     $restore setPlacementStatus PLACED
-    lappend trunk_nets [$wire getName]
-    puts "cts: [$gate getName], trunk driven by an inverter pair"
+    puts "cts: [$gate getName], on the paired trunk"
 }
 
 # One trunk driver for each other gate keeps each driver's wire to

@@ -11,10 +11,10 @@ set tap_master         sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance       14
 set target_utilization 0.46
 
-# Trial outline from the netlist's cell area, with flops at their scan
-# twins, grown as release 1.1's grew from its scan netlist to its final
-# layout (run r11). The outline is fixed from the routed area of the
-# first full pass once the derivative's RTL is frozen.
+# Core outline fixed at the derivative's RTL freeze from the routed
+# cell, tap and macro area of its first full pass (run r18). The
+# growth below only serves the area report.
+set frozen_core        {2921.46 1947.52}
 set place_growth       0.354
 set aspect_ratio       1.5
 set core_margin        10.0
@@ -147,25 +147,38 @@ set clock_mux_master       sky130_fd_sc_hd__mux2_8
 set clock_leaf_size        20
 set clock_leaf_span        100.0
 set clock_branch_leaves    3
-set clock_root_branches    8
 set clock_branch_reach     20.0
-set clock_relay_distance   600.0
+
+# Each root and relay on a gate adds about 0.03 ns to its whole region
+# at the slow corner, so roots take 12 branches and only leaves beyond
+# 1,200 um of wire get a relay. Each branch of the interface region is
+# a load on the mux, which every region passes, so they take 7 leaves,
+# which the interface box keeps close.
+set clock_root_branches    12
+set clock_relay_distance   1200.0
+set clock_interface_leaves 7
+
+# SRAM clock pins further than this from their driver get their leaf
+# half way along
+set clock_sram_split       600.0
 
 # Longest trunk from the clk_core mux to a gate, which a clkbuf_16
 # drives within 90% of the 0.75 ns slew limit at the slow corner
 set trunk_reach            1400.0
 set clock_relay_span       300.0
 
-# The longest trunk, to G3, is driven by a clkinv_16 beside the mux,
-# and a clkinv_4 beside the gate restores the rising edge. The pair
-# passes the edge sooner than a clkbuf_16 and gives the gate a sharp
-# edge, and it reaches 2,000 um within the slew limit, so the gate
-# stands at its sinks' centroid. The inverter's larger input costs
-# every region about 0.09 ns at the mux, so only G3 is paired.
+# G2 and G3 share one trunk, driven by a clkinv_16 beside the mux, and
+# a clkinv_4 beside each gate restores the rising edge, so each gate
+# sees a sharp edge. Each inverter input on the mux costs every region
+# about 0.09 ns, so the two regions share one, and a spur to G4's gate,
+# off the band's middle, slowed G2 and G3 more than it gained. With both
+# inverters on the routed wire the edge reached 0.77 ns of slew at
+# 2,000 um against the 0.75 ns limit, so G3's gate stands at most
+# 1,850 um east of the mux, which also shortens its common path.
 set trunk_pair_driver      sky130_fd_sc_hd__clkinv_16
 set trunk_pair_restore     sky130_fd_sc_hd__clkinv_4
-set trunk_pair_regions     {G3}
-set trunk_pair_reach       2000.0
+set trunk_pair_regions     {G2 G3}
+set trunk_pair_reach       1850.0
 
 
 # Delay ahead of the small roots in shift, at most this many cells
