@@ -128,7 +128,7 @@ endif
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
         lanes-check function ci signoff handoff clean FORCE \
         capture capture-before capture-gds capture-checks early-capture capture-unchanged \
-        capture-unchanged-fails release-sums release-check release-check-fails ci-release ci-x8 clock-budget
+        capture-unchanged-fails release-sums release-check release-check-fails ci-release ci-x8 clock-budget signoff-release signoff-x8
 
 all: timing check-floorplan
 
@@ -446,7 +446,28 @@ ci-x8:
 # target refuses that.
 SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
 
+# Every level, one after the other, since a run of the derivative
+# takes most of the machine's memory: release 1.x with its capture ECO,
+# then the derivative with X8_SIGNOFF_FLAGS
 signoff:
+	@status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) signoff-x8 || status=1; \
+	exit $$status
+
+# The derivative from a clean checkout to GDS, the sign-off command on
+# its configuration, and the own checks on its layout
+signoff-x8:
+	@status=0; \
+	$(MAKE) LEVEL=x8 gds report || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/$(DESIGN)_x8.toml --out build/signoff/$(DESIGN)_x8 -j $(THREADS) $(X8_SIGNOFF_FLAGS) \
+	    > build/signoff/$(DESIGN)_x8.out 2>&1 || status=1; \
+	cat build/signoff/$(DESIGN)_x8.out; \
+	$(MAKE) LEVEL=x8 checks check-floorplan check-utilization || status=1; \
+	exit $$status
+
+signoff-release:
 	@case "$(SIGNOFF_FLAGS)" in *--record*) case "$(CAPTURE_SIGNOFF_FLAGS)" in *--record*) \
 	    echo "signoff: record one configuration at a time"; exit 1;; esac;; esac
 	@status=0; \

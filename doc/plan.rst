@@ -1021,25 +1021,26 @@ run of the derivative.
 15.10 Cells by unit
 -------------------
 
-The derivative is estimated at about 76,000 synthesized cells, with a
-sign-off ceiling of 140,000. The estimate by unit is shown in the
-following table, with release 1.1's RTL at ``LANES = 8`` (61,007 cells,
-run r01) as its base. A 12 x 16 multiplier takes about 370 cells.
+The derivative was estimated at about 76,000 synthesized cells before its
+RTL. Its first synthesis gave 92,597 cells with 10,809 registers (run
+r17), 22% more, with a sign-off ceiling of 140,000 placed cells. The
+units synthesized alone at the slow corner are compared with release
+1.1's in the following table, which replaces the estimate.
 
-=================================================== ==========
-unit                                                cells
-=================================================== ==========
-release 1.1's RTL at 8 lanes                        61,000
-front end: prefetch (768 flops and their             5,000
-selection), second Horner pipe, second tap write
-port
-correlators: 16 more multipliers, second            8,000
-discriminator, second sum port, history write
-queue (524 flops)
-tracking: second loop datapath, step-file ports,    1,500
-frequency-word queue
-total                                               75,500
-=================================================== ==========
+=================================== ============ ============ ============
+unit                                release 1.1  derivative   estimate of
+                                    at 8 lanes                the increase
+=================================== ============ ============ ============
+front end with its interpolator     8,402        18,475       5,000
+correlators with the history queue  15,851       32,271       8,000
+tracking with the word queue        3,849        7,163        1,500
+whole block                         61,007       92,597       14,500
+=================================== ============ ============ ============
+
+The estimate counted the multipliers but not the selection logic around
+the prefetch registers and the second update port of every per-channel
+store, which about doubles each changed unit. The routed block holds
+about 134,700 cells (run r18), so the ceiling leaves about 4% of room.
 
 15.11 Floorplan and clock budget
 --------------------------------
@@ -1067,6 +1068,15 @@ the band length of the trial outline before placement, and at least
 structure, which the derivative's flow records with its figures at
 placement and on the routed block.
 
+The derivative's tree differs from section 8.1 in three ways (runs r17
+and r19). G2 and G3 share one trunk driven by an inverter pair, a
+clkinv_16 beside the mux and a clkinv_4 beside each gate, which carries
+the wire to gates up to 1,850 um east of the mux at a slew within the
+limit. An SRAM clock pin more than 600 um from its branch gets a leaf
+half way along. A region's roots take up to 12 branches, and relays
+stand only beyond 1,200 um (Manhattan distance), because every load on a
+gate costs its whole region about 0.03 ns.
+
 15.12 Test and verification
 ---------------------------
 
@@ -1077,3 +1087,33 @@ with four. An over-rate run at eight lanes predicts the ring and history
 drops of section 15.8. Every run that checks latency prints the largest
 frequency-correction latency as ``FIGURE frequency_latency_cycles``. The
 reference model is unchanged.
+
+15.13 RTL freeze and outline
+----------------------------
+
+The derivative's RTL is frozen at commit eba9970, the last commit that
+changed a file under ``rtl/x8/``, and its testbench at commit 5b955d5.
+The first full pass (run r18) called for no RTL change. Its own checks
+missed only the clock targets, which the tree of section 15.11 meets, and
+its setup misses at ss (0.19 ns at most, on four endpoints) are the
+output-overflow flags, which run from the output unit in G3 to the
+register bank in the interface region across the die and lose the
+interface region's early clock. They are left to closure, whose repair
+or ECO can move the capturing registers' clock or the path's buffers.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
+
+The outline is fixed from the routed cell, tap and macro area of the
+first full pass at 46% and 1.5:1, wide, as shown in the following table.
+
+================================== ========================================
+item                               value
+================================== ========================================
+routed cell area (run r18)         1,198,491 um2
+taps                               71,644 um2
+SRAMs                              1,347,549 um2
+core at 46%                        5.6906 mm2
+core, 1.5:1, whole sites and rows  2,921.46 x 1,947.52 um (5.6896 mm2)
+die (10 um margin)                 2,941.70 x 1,969.28 um (5.7930 mm2,
+                                   aspect 1.494)
+================================== ========================================
