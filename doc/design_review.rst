@@ -152,8 +152,8 @@ V1   one channel's samples in blocks of 32 at full  medium   accepted arrival or
 V2   the floorplan contradicted the 1,400 um gate   medium   the 1,400 um rule withdrawn for the derivative;  clock report at placement and on the
      rule and the free east end                              band end defined by its area at 1.x density;     routed derivative
                                                              regions budgeted from the trial outline
-V3   cell estimate low (a 12 x 16 multiplier is     low      estimate raised to 75,500 by unit                first synthesis of the derivative
-     about 370 cells)
+V3   cell estimate low (a 12 x 16 multiplier is     low      estimate raised to 75,500 by unit; the first     first synthesis of the derivative (run
+     about 370 cells)                                        synthesis gave 92,597, which replaces it         r17, 92,597 cells)
 V4   latency budget not derived: a queued word can  medium   queue wait corrected to four cycles; one         ``single`` (phase pulled back), eight
      wait four cycles, one channel's lag from                channel's lag from its timing loop added; the    channels started together; latency
      pull-in was left out                                    eight-channel row marked as the worst case       figure in every run that checks it
@@ -191,6 +191,24 @@ the flow's hold repair in shift had already padded the D paths between
 the clock roots; that rests on the sky130 scan flops' Liberty, which
 gives the checks of D no condition on SCE (run r14). The ECO stage that
 would pad a capture miss has been run only as a trial on this layout.
+
+The full-rate derivative has weaknesses of its own. Its waiting order
+and the ring fetch's tie-break rarely decide anything: three channels
+request together only when two took a backward step in the cycle before
+a third sample arrives, which none of the nine runs was seen to reach, so
+the testbench would not tell either rule from another. Whether the nine
+runs make two symbols end in one cycle, and so fill the two queues, was
+not measured on the final testbench; a unit testbench outside the
+project reached full queues, cancelled entries and a same-channel write
+still pending (a history entry that leaves one cycle after the
+channel's previous one), which the testbench's history follower would
+count one cycle late if a run reached it beside a nearly full history.
+Six mutants of the derivative's draw survive or are set aside and none
+changes what the interface defines (``signoff/pending``). The
+interpolator's pipe assertions fail from a random start before the
+first reset in Verilator, a state that no sign-off run uses. The
+placement estimate of the clock budget (``make LEVEL=x8 clock-budget``)
+reads G2 and G4 over 3.5 ns where the routed tree meets them.
 
 3. Checks outside the testbench
 ===============================

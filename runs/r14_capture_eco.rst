@@ -123,7 +123,7 @@ frozen,routing,antenna,timing``) gave the following.
    PASS  routing      6 of 6 items passed
 
 The first frozen run failed at once, because the sign-off command's
-reader cannot open the laypnr database; the start is now the release
+reader cannot open the layout tool's database; the start is now the release
 DEF. The second failed only on its exception for the fill cells, which
 matched no change: the check does not count fill as placed cells, so the
 configuration keeps no exception.
