@@ -35,6 +35,8 @@ r15   2da3794   sign-off       4     82,884  +0.504   0.000    +0.092   0       
 r16   4aa2580   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   release 1.1's RTL at 8 lanes
 r17   eba9970   placement      8     108,782 -0.304   -0.304   -0.960   n/m      n/m   41.83% of 5.783 mm2 core
 r17   eba9970   placement      8     72,325  -0.011   -0.011   -0.956   n/m      n/m   42.40% of 4.950 mm2 core, release 1.1's RTL
+r18   42fa2e9   sign-off       8     134,679 -0.118   -0.186   +0.034   0        0     45.26% of 5.783 mm2 core
+r19   becc04f   ECO            8     134,384 -0.188   -0.285   +0.135   0        0     45.84% of 5.690 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -73,3 +75,8 @@ placement count placed standard cells without taps and macros.
 * ``r17_derivative_placement.rst``: the full-rate derivative and release
   1.1's RTL at eight lanes through placement, the trial outline, the
   clock budget and the paired trunk of G3.
+* ``r18_derivative_first_pass.rst``: the derivative's first full pass and
+  its whole sign-off run, the own checks and the outline from its routed
+  area.
+* ``r19_derivative_clock_tree.rst``: the derivative's clock tree taken
+  apart by stage, the measures, and the second pass on the fixed outline.

@@ -45,8 +45,9 @@ four-state reset simulation passes, and the placement, utilization and
 capture-unchanged checks pass. The hand-off views come from the capture
 ECO's database, `build/capture/eco/fleurance_msd.odb`, which is the 1.0
 database unchanged. The RTL is frozen at commit `94dc505` with LANES = 4.
-The commits after `2da3794` add only run records, documents and the
-recorded figures (`runs/signoff.csv`).
+The commits after `2da3794` leave release 1.1's build inputs unchanged
+(`make release-check`, and its routed DEF rebuilt byte for byte, run
+r17) and add the full-rate derivative below.
 
 **Release 1.0** is commit `9817521`: `make signoff` on a fresh clone of
 it gave `SIGNOFF PASS fleurance_msd: 29 passed` (run r12, 97 minutes),
@@ -95,49 +96,103 @@ decision-feedback figure is the spacing of one channel's decisions at the
 east port, which bounds the loop and does not count its stages (plan
 section 13).
 
+## Full-rate derivative (release 2.0, in progress)
+
+`fleurance_msd_x8` is the same block at LANES = 8 with a front end that
+serves two outputs per cycle (specification, section 15), so that it
+accepts full load, 22.5 Msym/s over all channels, with the frequency
+correction within 18 cycles. Its RTL is frozen at commit `eba9970`
+(`rtl/x8/` beside the shared units of `rtl/`), its testbench (shared with
+release 1.x) at `5b955d5`, and its outline at a die of 2,941.70 x 1,969.28
+um, derived from the first full pass. It is not signed off. The figures
+below come from the flow and checks at commit `becc04f` (run r19) and
+the sign-off command's run on the first full pass at commit `42fa2e9`
+(run r18) unless the run column names another.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| symbol cycles, eight channels at full load | 4.0 or less | 4.00 | r18 | met |
+| metric lanes | 8 | 8 | r18 | met |
+| decision feedback | 4 cycles or less | 4.00 | r18 | met |
+| frequency-correction latency | 18 cycles or less | 13 (workload), 15 (one channel pulling in), 14 (over-rate run) | r18 | met |
+| release 1.1's RTL at 8 lanes, same testbench | for comparison | 32 to 35 cycles when eight channels pull in | r16 | the reason for two pipes |
+| setup, func, ss | 0 or more | -0.118 ns, 3 endpoints (output-overflow flags into the interface region) | r18 | open |
+| hold, every mode, ff | 0 or more | +0.034 ns | r18 | met |
+| setup, shift and capture, ss | 0 or more | +10.158 ns | r18 | met |
+| clock slew, ss | 0.75 ns or less | 0.868 ns on G3's paired trunk, 0.755 ns at G2's gate | r18 | open on r18's tree |
+| insertion, gated regions / interface, ss | 3.5 / 1.8 ns or less | 2.85 to 3.37 / 1.40 ns | r19 | met |
+| skew within each region, ss | 0.6 ns or less | 0.12 to 0.37 ns | r19 | met |
+| flops behind the gates | 85% or more | 96.6% | r19 | met |
+| gate enables, both corners | 0 or more | setup +7.71 ns, hold +0.48 ns at worst | r19 | met |
+| utilization | 46% | 45.84% on the fixed outline | r19 | met |
+| cells | 140,000 or fewer | 92,597 synthesized, 134,384 placed | r17, r19 | met, 4% of room |
+| coverage | 90% / 90% | passes | r18 | met |
+| mutants, all modules / control | 85% / 70% | 25 of 30 (24 in run r17's separate run) / 19 of 20 | r18 | open, pending row |
+| LVS, IR drop, crossings, equivalence, gate-level runs, routing, antennas | pass | pass | r18 | met |
+| DRC | clean | 3 of 3 items pass | r18 | met |
+| power on the workload / static IR drop per rail | recorded / 3% or less | 174.7 mW / 0.039% (est.) | r18 | recorded / met |
+
+The sign-off command's run on the first full pass ended `SIGNOFF FAIL
+fleurance_msd_x8 (not signed off): 26 passed; failed: slack, electrical,
+record; open: mutants`, in one run over the modes func, shift and capture
+(run r18). Its electrical miss is clock slew on the first tree's paired trunk
+(0.868 ns against 0.75), which the second pass's tree shortens (0.65 ns
+at the pair's inputs on the trial block of run r19); the sign-off
+command's run on the second pass had not finished when this status was
+written. The own
+checks pass on the second pass (clock report, scan shift through 8 chains
+of 10,809 flops, four-state reset, placement, utilization). The open
+items stand in `signoff/pending`. The derivative's routed layout is
+[doc/x8/layout.png](doc/x8/layout.png).
+
 ## Checks
 
-The test command is `make ci` (also run by `.ci/run`). It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the elaboration
-check of the lane counts, the flow from synthesis through placement (which
-stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an open supply pin), equivalence of the placed netlist
-with the RTL, the early sign-off runs of both configurations on the placed
-DEF (so the functional, shift and capture constraints are all read and
-held to their limits), and the placement check against the floorplan and
-scan targets.
+The test command is `make ci` (also run by `.ci/run`). It runs two sides
+at once, each on four threads, in about 21 minutes for a clean clone on
+this machine. The release side holds release 1.1's build inputs to the
+sums of its commit (`make release-check`, with `release-check-fails`
+refusing a changed copy), and runs the sign-off command's lock, design,
+bench, coverage and mutant checks with the shared testbench, the
+elaboration check of the lane counts, the flow from synthesis through
+placement (which stops on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an open supply pin), equivalence of
+the placed netlist with the RTL, the early sign-off runs of both of its
+configurations on the placed DEF, and the placement check against the
+floorplan and scan targets. The derivative's side runs its function
+checks (lock, design, bench, coverage, mutants), its flow through
+placement, equivalence, its early sign-off in all three modes and its
+placement check.
 
-`make signoff` builds the block from a clean checkout to GDS (synthesis,
-floorplan, grid, scan, placement, clock trees, global and detailed
-routing, the extraction report and the ECO stage), applies the capture
-ECO to a copy of that database and merges its GDS, runs the sign-off
-command on both configurations side by side (`signoff/fleurance_msd.toml`
-for release 1.0, `signoff/fleurance_msd_capture.toml` for the capture
-ECO), and then the project's own checks on both layouts: the clock report
-(insertion, skew and enable slack per region, gated share), the scan
-shift simulation through every chain, the four-state reset simulation,
-the placement check, the utilization of the final block, and the check
-that the capture ECO's DEF is the released one. `make checks-fails` and
-`make capture-unchanged-fails` show the own checks refusing a broken
-input. `make capture-before` writes the capture timing of the released
-database. `make handoff` writes the views for the top from the capture
-ECO's database (abstract, a Liberty model and SPEF at each corner,
-netlists with and without supply pins, the SDC of each of the three
-modes, the clock report, the database and the GDS), and `make growth` the
-cell-area growth by class.
+`make signoff` builds and signs off every level in turn. For release 1.x
+(`make signoff-release`) it builds the block from a clean checkout to
+GDS (synthesis, floorplan, grid, scan, placement, clock trees, global and
+detailed routing, the extraction report and the ECO stage), applies the
+capture ECO to a copy of that database and merges its GDS, runs the
+sign-off command on both configurations side by side
+(`signoff/fleurance_msd.toml` for release 1.0,
+`signoff/fleurance_msd_capture.toml` for the capture ECO), and then the
+project's own checks on both layouts: the clock report (insertion, skew
+and enable slack per region, gated share), the scan shift simulation
+through every chain, the four-state reset simulation, the placement
+check, the utilization of the final block, and the check that the
+capture ECO's DEF is the released one. For the derivative (`make
+signoff-x8`) it builds `build/x8` to GDS, runs the sign-off command on
+`signoff/fleurance_msd_x8.toml` and the same own checks on its layout.
+`make checks-fails` and `make capture-unchanged-fails` show the own
+checks refusing a broken input. `make capture-before` writes the capture
+timing of the released database. `make handoff` writes the views for the
+top from the capture ECO's database (abstract, a Liberty model and SPEF
+at each corner, netlists with and without supply pins, the SDC of each
+of the three modes, the clock report, the database and the GDS), and
+`make growth` the cell-area growth by class.
 
-`make release-check` holds release 1.1's build inputs to the sums of its
-commit in `tests/release_1.1.sha256` (written by `make release-sums`), and
-`make release-check-fails` shows it refusing a changed copy. The
-full-rate derivative `fleurance_msd_x8` is built by the same targets with
-`LEVEL=x8`, from the RTL list of `designs/fleurance_msd_x8.json`, its
-settings and scripts in `flow/x8/` and its sign-off configuration
-`signoff/fleurance_msd_x8.toml`, into `build/x8`. `DESIGN_FILE=design.json`
-builds release 1.1's RTL at eight lanes in its place. `make ci-x8` runs
-the release check, the derivative through placement, its early sign-off
-in all three modes and its placement check, and `make LEVEL=x8
-clock-budget` estimates each clock region's insertion on the placed
-derivative.
+The derivative is built by the same targets with `LEVEL=x8`, from the
+RTL list of `designs/fleurance_msd_x8.json`, its settings and scripts in
+`flow/x8/` and its sign-off configuration `signoff/fleurance_msd_x8.toml`,
+into `build/x8`. `DESIGN_FILE=design.json` builds release 1.1's RTL at
+eight lanes in its place, and `make measure-x8` runs the nine testbench
+runs on that RTL (run r16). `make LEVEL=x8 clock-budget` estimates each
+clock region's insertion on the placed derivative from its far sinks.
 
 ## Tools
 
@@ -152,7 +207,8 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `fleurance_msd` |
+| `rtl/` | SystemVerilog, one module per file; top `fleurance_msd`; the derivative's own units and top in `rtl/x8/` |
+| `designs/` | the derivative's design file |
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | scan shift and reset testbenches, broken inputs for the own checks, sums of release 1.1's inputs |
@@ -163,4 +219,4 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 | `scripts/` | placement check, clock report, growth and view comparison, clock budget, release sums |
 | `signoff/` | the two sign-off configurations (release 1.0 and the capture ECO), their shared part, the derivative's configuration, locked limits, pending items |
 | `runs/` | run table, run records and the recorded sign-off figures |
-| `doc/` | specification, interface, integration notes, design review, layout pictures |
+| `doc/` | specification, interface, integration notes, design review, layout pictures (the derivative's in `doc/x8/`) |
