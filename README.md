@@ -127,7 +127,7 @@ the sign-off command's run on the first full pass at commit `42fa2e9`
 | utilization | 46% | 45.84% on the fixed outline | r19 | met |
 | cells | 140,000 or fewer | 92,597 synthesized, 134,384 placed | r17, r19 | met, 4% of room |
 | coverage | 90% / 90% | passes | r18 | met |
-| mutants, all modules / control | 85% / 70% | 25 of 30 (24 in run r17's separate run) / 19 of 20 | r18 | open, pending row |
+| mutants, all modules / control | 85% / 70% | 25 of 30 (24 in a run of the mutant check alone) / 19 of 20 | r18 | open, pending row |
 | LVS, IR drop, crossings, equivalence, gate-level runs, routing, antennas | pass | pass | r18 | met |
 | DRC | clean | 3 of 3 items pass | r18 | met |
 | power on the workload / static IR drop per rail | recorded / 3% or less | 174.7 mW / 0.039% (est.) | r18 | recorded / met |
