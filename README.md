@@ -126,7 +126,8 @@ the sign-off command's run on the first full pass at commit `42fa2e9`
 | gate enables, both corners | 0 or more | setup +7.71 ns, hold +0.48 ns at worst | r19 | met |
 | utilization | 46% | 45.84% on the fixed outline | r19 | met |
 | cells | 140,000 or fewer | 92,597 synthesized, 134,384 placed | r17, r19 | met, 4% of room |
-| coverage | 90% / 90% | passes | r18 | met |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | r18 | met |
+| recorded figures | a row in `runs/signoff.csv` | none yet | r18 | open, pending row |
 | mutants, all modules / control | 85% / 70% | 25 of 30 (24 in a run of the mutant check alone) / 19 of 20 | r18 | open, pending row |
 | LVS, IR drop, crossings, equivalence, gate-level runs, routing, antennas | pass | pass | r18 | met |
 | DRC | clean | 3 of 3 items pass | r18 | met |
@@ -139,8 +140,7 @@ record; open: mutants`, in one run over the modes func, shift and capture
 (0.868 ns against 0.75), which the second pass's tree shortens (0.65 ns
 at the pair's inputs on the trial block of run r19); the sign-off
 command's run on the second pass had not finished when this status was
-written. The own
-checks pass on the second pass (clock report, scan shift through 8 chains
+written. The own checks pass on the second pass (clock report, scan shift through 8 chains
 of 10,809 flops, four-state reset, placement, utilization). The open
 items stand in `signoff/pending`. The derivative's routed layout is
 [doc/x8/layout.png](doc/x8/layout.png).
