@@ -196,13 +196,18 @@ The full-rate derivative has weaknesses of its own. Its waiting order
 and the ring fetch's tie-break rarely decide anything: three channels
 request together only when two took a backward step in the cycle before
 a third sample arrives, which none of the nine runs was seen to reach, so
-the testbench would not tell either rule from another. Whether the nine
-runs make two symbols end in one cycle, and so fill the two queues, was
-not measured on the final testbench; a unit testbench outside the
-project reached full queues, cancelled entries and a same-channel write
-still pending (a history entry that leaves one cycle after the
-channel's previous one), which the testbench's history follower would
-count one cycle late if a run reached it beside a nearly full history.
+the testbench would not tell either rule from another. Pipe 1 and the
+queues are little used by the nine runs (``make measure-queues``, with
+probes bound to the interpolator and both queues): pipe 1 carries 20
+outputs in the workload, which are the extra outputs of the eight
+channels' pull-in, 258 in period_below and at most 60 elsewhere, and two
+symbols enter the queues in one cycle only in period_below (7 times,
+depth at most 1). The queues' deeper states, cancelled entries and a
+same-channel write still pending (a history entry that leaves one cycle
+after the channel's previous one) were reached only by a unit testbench
+outside the project; the testbench's history follower would count that
+last case one cycle late if a run reached it beside a nearly full
+history.
 Six mutants of the derivative's draw survive or are set aside and none
 changes what the interface defines (``signoff/pending``). The
 interpolator's pipe assertions fail from a random start before the
