@@ -93,8 +93,24 @@ output-overflow flags of run r18, from the soft ring's pointers in G3 to
 the register bank in the interface region, which the new tree did not
 move (worst -0.188 ns).
 
-The sign-off command's whole run on the second pass was started at
-commit becc04f (``signoff run signoff/fleurance_msd_x8.toml --out
-build/signoff/x8_pass2 -j 4``) and had not finished when this record was
-written, so the second pass's electrical, slack and layout figures are
-the flow's own and not the sign-off command's.
+The sign-off command's whole run on the second pass (commit becc04f,
+``signoff run signoff/fleurance_msd_x8.toml --out build/signoff/x8_pass2
+-j 4``) gave these lines for the two checks that fail:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst clock_pair_restore_3/A
+         0.8988 ns (at most 0.75), clock_pair_restore_2/A 0.8677 ns (at most 0.75)
+         (the same in shift and capture)
+   FAIL  slack        71 of 72 items passed
+         fail setup/func/ss_100C_1v60: -0.11193 ns (at least 0),
+         u_output.write_pointer[32]$_DFFE_PP0P_/Q to
+         u_control.u_register_bank.status[16]$_DFF_PP0_/D; 4 of 22458 endpoints miss
+
+The shared trunk carries about 1,850 um of wire into each restoring
+inverter. The flow's extraction read 0.65 ns there, and the sign-off
+command's extraction reads 0.87 to 0.90 ns, so a repeater on the trunk
+or a shorter trunk is the next measure, for the derivative's closure.
+The run's remaining checks (DRC, LVS, gate-level runs, mutants and the
+verdict) had not finished when this record was written.
