@@ -1071,8 +1071,10 @@ placement and on the routed block.
 The derivative's tree differs from section 8.1 in three ways (runs r17
 and r19). G2 and G3 share one trunk driven by an inverter pair, a
 clkinv_16 beside the mux and a clkinv_4 beside each gate, which carries
-the wire to gates up to 1,850 um east of the mux at a slew within the
-limit. An SRAM clock pin more than 600 um from its branch gets a leaf
+the wire to gates up to 1,850 um east of the mux. The flow's extraction
+puts the slew at the restoring inverters at 0.65 ns, and the sign-off
+command's at 0.87 to 0.90 ns against 0.75 ns (run r19), so the trunk
+still needs a repeater or a shorter run. An SRAM clock pin more than 600 um from its branch gets a leaf
 half way along. A region's roots take up to 12 branches, and relays
 stand only beyond 1,200 um (Manhattan distance), because every load on a
 gate costs its whole region about 0.03 ns.
