@@ -112,5 +112,11 @@ The shared trunk carries about 1,850 um of wire into each restoring
 inverter. The flow's extraction read 0.65 ns there, and the sign-off
 command's extraction reads 0.87 to 0.90 ns, so a repeater on the trunk
 or a shorter trunk is the next measure, for the derivative's closure.
-The run's remaining checks (DRC, LVS, gate-level runs, mutants and the
-verdict) had not finished when this record was written.
+The run took 115 minutes. Its verdict is ``SIGNOFF FAIL
+fleurance_msd_x8 (not signed off): 26 passed; failed: slack, electrical,
+record; open: mutants``, with DRC 3 of 3, LVS 11 of 11, gate-level runs
+18 of 18, goals 7 of 7 (die 5.793 mm2, aspect 1.494), IR drop 0.039%
+and 172.99 mW (both estimates), and mutants 25 of 30 as in run r18. The
+worst slack by mode is -0.112 ns of setup at ss in func and +8.183 ns in
+shift and capture, and +0.001 ns of hold at ff in every mode, thinner
+than the first pass's +0.034 ns.

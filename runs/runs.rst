@@ -36,7 +36,7 @@ r16   4aa2580   simulation     8     n/m     n/m      n/m      n/m      n/m     
 r17   eba9970   placement      8     108,782 -0.304   -0.304   -0.960   n/m      n/m   41.83% of 5.783 mm2 core
 r17   eba9970   placement      8     72,325  -0.011   -0.011   -0.956   n/m      n/m   42.40% of 4.950 mm2 core, release 1.1's RTL
 r18   42fa2e9   sign-off       8     134,679 -0.118   -0.186   +0.034   0        0     45.26% of 5.783 mm2 core
-r19   becc04f   ECO            8     134,384 -0.188   -0.285   +0.135   0        0     45.84% of 5.690 mm2 core
+r19   becc04f   sign-off       8     134,384 -0.112   -0.139   +0.001   0        0     45.84% of 5.690 mm2 core
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after

@@ -117,8 +117,8 @@ the sign-off command's run on the first full pass at commit `42fa2e9`
 | frequency-correction latency | 18 cycles or less | 13 (workload), 15 (one channel pulling in), 14 (over-rate run) | r18 | met |
 | release 1.1's RTL at 8 lanes, same testbench | for comparison | 32 to 35 cycles when eight channels pull in | r16 | the reason for two pipes |
 | setup, func, ss | 0 or more | -0.112 ns, 4 endpoints (output-overflow flags into the interface region; r18: -0.118 ns) | r19 | open |
-| hold, every mode, ff | 0 or more | +0.034 ns | r18 | met |
-| setup, shift and capture, ss | 0 or more | +10.158 ns | r18 | met |
+| hold, every mode, ff | 0 or more | +0.001 ns (r18: +0.034 ns) | r19 | met |
+| setup, shift and capture, ss | 0 or more | +8.183 ns | r19 | met |
 | clock slew, ss | 0.75 ns or less | 0.899 and 0.868 ns at the paired trunk's restoring inverters (r18's tree: 0.868 and 0.755 ns) | r19 | open |
 | insertion, gated regions / interface, ss | 3.5 / 1.8 ns or less | 2.85 to 3.37 / 1.40 ns | r19 | met |
 | skew within each region, ss | 0.6 ns or less | 0.12 to 0.37 ns | r19 | met |
@@ -130,7 +130,7 @@ the sign-off command's run on the first full pass at commit `42fa2e9`
 | recorded figures | a row in `runs/signoff.csv` | none yet | r18 | open, pending row |
 | mutants, all modules / control | 85% / 70% | 25 of 30 (24 in a run of the mutant check alone) / 19 of 20 | r18 | open, pending row |
 | LVS, IR drop, crossings, equivalence, gate-level runs, routing, antennas | pass | pass | r18 | met |
-| DRC | clean | 3 of 3 items pass | r18 | met |
+| DRC | clean | 3 of 3 items pass | r18, r19 | met |
 | power on the workload / static IR drop per rail | recorded / 3% or less | 174.7 mW / 0.039% (est.) | r18 | recorded / met |
 
 The sign-off command's run on the first full pass ended `SIGNOFF FAIL
@@ -138,9 +138,12 @@ fleurance_msd_x8 (not signed off): 26 passed; failed: slack, electrical,
 record; open: mutants`, in one run over the modes func, shift and capture
 (run r18). Its electrical miss is clock slew on the first tree's paired trunk
 (0.868 ns against 0.75). The sign-off command's run on the second pass
-(run r19) still reads 0.899 and 0.868 ns at the restoring inverters of
-the new shared trunk, where the flow's own extraction read 0.65 ns, and
-the same status path misses setup by 0.112 ns. The own checks pass on the second pass (clock report, scan shift through 8 chains
+(run r19) ended the same way, `SIGNOFF FAIL fleurance_msd_x8 (not signed
+off): 26 passed; failed: slack, electrical, record; open: mutants`: it
+reads 0.899 and 0.868 ns at the restoring inverters of the new shared
+trunk, where the flow's own extraction read 0.65 ns, and the same status
+path misses setup by 0.112 ns, while DRC, LVS and every other check
+pass. The own checks pass on the second pass (clock report, scan shift through 8 chains
 of 10,809 flops, four-state reset, placement, utilization). The open
 items stand in `signoff/pending`. The derivative's routed layout is
 [doc/x8/layout.png](doc/x8/layout.png).
