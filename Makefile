@@ -224,7 +224,7 @@ $(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/handoff.mk
+include tools/handoff$(LEVEL:%=_%).mk
 include tools/growth.mk
 include tools/eco.mk
 ifneq ($(LEVEL),)
