@@ -384,3 +384,262 @@ stands in ``signoff/pending`` with a reason that starts with 'tool:', and
 ``make capture-unchanged``, which passes only if the ECO's DEF is the
 released DEF byte for byte, stands in for it (run r15). Every other
 check passed in that configuration too.
+11. Full-rate derivative
+========================
+
+11.1 Block
+----------
+
+The full-rate derivative, ``fleurance_msd_x8``, is delivered as one flat
+hard block named ``fleurance_msd``, built with LANES = 8 and two issue
+pipes in the front end. Its ports, clocks, resets, register map, seven
+SRAM macros and port budgets are those of sections 1 to 8, and what is
+seen at its ports is given in *Fleurance-MSD interface*, section 10. The
+die is 2,941.70 x 1,969.28 um (5.793 mm2), and the core of 2,921.46 x
+1,947.52 um lies 10.12 um inside the west and east edges and 10.88 um
+inside the south and north edges. Signals route on met1 to met4, and the
+grid uses met4 and met5, as in release 1.x.
+
+The figures of this section come from the layout of run r19, the
+derivative's second full pass, which is not yet signed off (section
+11.8). The final figures follow from the closing run, which replaces
+those of run r19 in every table below, and the tables keep their rows.
+
+11.2 Pins
+---------
+
+Every signal pin touches the die edge, and the north edge holds none.
+Positions are pin centres in um from the die's south-west corner along
+the edge, read from the DEF of run r19 by ``scripts/pin_table.py`` (run
+r21). Pin shapes and layers are those of section 2: west and east pins
+are met3 rectangles 0.80 um deep and 0.30 um wide (2.00 um deep for the
+clocks), and south pins are met2 rectangles 0.14 um wide and 0.485 um
+deep. The pitch column gives the least step between two bits of a bus.
+The bits of most buses are not in index order, so the abstract gives the
+place of each bit.
+
+The west edge carries the sample input, the frequency word output and
+the clk_core pair, as listed in the following table.
+
+==================== === ==== ===== ================== ===== ======================================
+port                 dir bits layer position (um)      pitch note
+==================== === ==== ===== ================== ===== ======================================
+``rst_core_n``       in  1    met3  755.14
+``smp_channel[2:0]`` in  3    met3  911.54 to 930.58   9.52  index order
+``frq_word[17:0]``   out 18   met3  933.30 to 1,014.90 1.36  15 bits up to 960.50, the other three
+                                                             at 991.78, 1,004.02 and 1,014.90
+``smp_i[11:0]``      in  12   met3  959.14 to 1,008.10 1.36  mixed with smp_q and the frq ports
+``clk_core``         in  1    met3  961.18                   2.00 um deep
+``smp_q[11:0]``      in  12   met3  965.94 to 1,013.54 1.36  mixed with smp_i and the frq ports
+``frq_channel[2:0]`` out 3    met3  975.46 to 983.62   2.72  frq_valid and smp_q among its bits
+``frq_valid``        out 1    met3  982.26
+``smp_valid``        in  1    met3  984.98
+==================== === ==== ===== ================== ===== ======================================
+
+The east edge carries the soft-decision output and the clk_fs pair, as
+listed in the following table.
+
+=================== === ==== ===== ================== ===== ===================================
+port                dir bits layer position (um)      pitch note
+=================== === ==== ===== ================== ===== ===================================
+``fs_valid``        out 1    met3  746.98
+``fs_ready``        in  1    met3  748.34
+``fs_soft[7:0]``    out 8    met3  752.42 to 800.02   1.36  fs_channel and rst_fs_n among its bits
+``fs_channel[2:0]`` out 3    met3  760.58 to 806.82   5.44  two among the bits of fs_soft
+``rst_fs_n``        in  1    met3  764.66
+``clk_fs``          in  1    met3  961.18                   2.00 um deep
+=================== === ==== ===== ================== ===== ===================================
+
+The south edge carries the register port, the clk_cfg pair and the test
+pins, as listed in the following table.
+
+=================== === ==== ===== ====================== ===== ======================
+port                dir bits layer position (um)          pitch note
+=================== === ==== ===== ====================== ===== ======================
+``scan_in[1:0]``    in  2    met2  1,961.67 to 1,962.59   0.92  index order
+``cfg_addr[7:0]``   in  8    met2  1,963.51 to 1,970.87   0.92  index order, cfg_ack
+                                                                among its bits
+``cfg_ack``         out 1    met2  1,969.03
+``cfg_rdata[31:0]`` out 32   met2  1,971.79 to 2,000.31   0.92
+``cfg_req``         in  1    met2  2,001.23
+``cfg_wdata[31:0]`` in  32   met2  2,002.15 to 2,030.67   0.92
+five pins           in  5    met2  2,031.59 to 2,035.27   0.92  cfg_write, clk_cfg,
+                                                                rst_cfg_n, scan_clk,
+                                                                scan_en in that order
+``scan_in[6:2]``    in  5    met2  2,036.19 to 2,039.87   0.92  index order
+``scan_mode``       in  1    met2  2,040.79
+``scan_out[6:0]``   out 7    met2  2,041.71 to 2,047.23   0.92  index order
+``scan_in[7]``      in  1    met2  2,107.03
+``scan_out[7]``     out 1    met2  2,309.43
+=================== === ==== ===== ====================== ===== ======================
+
+11.3 Constraints by mode
+------------------------
+
+The derivative is constrained by the same files as release 1.x, one for
+each mode, as listed in the following table. The port budgets of section
+3 hold unchanged, counted from each clock's mean arrival at the block's
+registers (section 11.4).
+
+========= =========================== ======================== ==================================
+mode      constraints                 test controls            clocks
+========= =========================== ======================== ==================================
+func      ``constraints/func.sdc``    scan_mode 0, scan_en 0   clk_core 11.111 ns, clk_fs 20 ns,
+                                                               clk_cfg 40 ns
+shift     ``constraints/shift.sdc``   scan_mode 1, scan_en 1   scan_clk 40 ns on every root
+capture   ``constraints/capture.sdc`` scan_mode 1, scan_en 0   scan_clk 40 ns on every root
+========= =========================== ======================== ==================================
+
+Unlike release 1.1, where capture was timed and closed by an ECO on the
+release 1.0 database, the derivative's flow times capture beside the
+other two modes from the first clock tree on. All three SDC files of
+the hand-off are therefore written from the same final database. The
+derivative has 8 scan chains of 1,351 and 1,352 flops, 10,809 flops in
+all (run r19).
+
+11.4 Clock latencies
+--------------------
+
+The clock tree has the regions and the gates of section 4. It differs
+from release 1.x's in the shared trunk of G2 and G3, driven by an
+inverter pair, in a leaf half way to each SRAM clock pin more than 600 um
+from its branch, and in relays beyond 1,200 um (*Fleurance-MSD detector
+specification*, section 15.11). The insertion of each region is given
+in ns in the following table, as the latest rising clock arrival at the
+region's clock pins, SRAM pins included, and the earliest as that less
+the skew, both without derates. The figures are those of the clock
+report on the final database of run r19, with the kit's maximum rules at
+ss_100C_1v60 and its minimum rules at ff_n40C_1v95. The hand-off of run
+r21 gave the same figures on a copy of that database with its own
+extraction.
+
+====== ===== ======== ======== ======== ======== =====
+region sinks ss       ss       ff       ff       limit
+             earliest latest   earliest latest
+====== ===== ======== ======== ======== ======== =====
+IF     256   1.273    1.395    0.480    0.532    1.80
+G1     2,844 2.569    2.847    0.934    1.041    3.50
+G2     3,153 3.014    3.368    1.095    1.226    3.50
+G3     3,056 2.970    3.312    1.083    1.207    3.50
+G4     1,403 2.816    3.183    1.003    1.156    3.50
+====== ===== ======== ======== ======== ======== =====
+
+The port budgets count from the mean arrival of each clock at the
+block's registers, midway between early and late under the 5% derate.
+The means that the sign-off command read in run r19 are listed in ns in
+the following table. A top register that exchanges data with a port is
+balanced against the mean of the port's clock.
+
+========= ============ ============ ============ ======================================
+clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 port registers off the mean, ss
+========= ============ ============ ============ ======================================
+clk_core  2.986        1.697        1.155        0.426 at most (limit 0.5)
+clk_fs    1.281        0.715        0.475        0.028 at most (limit 0.6)
+clk_cfg   0.981        0.549        0.372        0.038 at most (limit 1.2)
+scan_clk  5.827        3.202        2.109        1.006 at most (limit 1.2), shift and
+                                                 capture
+========= ============ ============ ============ ======================================
+
+The interface region is clocked 1.5 to 2.0 ns ahead of the gated
+regions' latest pins at ss, so the west port registers see a short
+clock path, as in release 1.x.
+
+11.5 Power
+----------
+
+The supply pair is that of section 5, one VDD and one VSS pin made of
+horizontal met5 straps across the core from x = 10.12 um to 2,931.58 um,
+as listed in the following table (run r19, read by
+``scripts/pin_table.py`` in run r21). The top joins them on met5 at
+their west and east ends, as in section 5.1.
+
+==== ===== ====== ========== ============================ ==========
+net  layer straps width (um) strap centres, y (um)        pitch (um)
+==== ===== ====== ========== ============================ ==========
+VDD  met5  71     1.60       38.08 to 1,942.08            27.20
+VSS  met5  72     1.60       24.48 to 1,955.68            27.20
+==== ===== ====== ========== ============================ ==========
+
+The power and the static IR drop that the sign-off command gave in run
+r19 are listed in the following table. Both are computed at
+tt_025C_1v80 on the workload, with 5 mW added to each SRAM's own power
+and an ideal supply on every met5 strap, as in section 5.2, so they are
+estimates (section 8).
+
+=========================== ================= =================
+figure                      run r19           limit
+=========================== ================= =================
+power, whole block          173.0 mW
+power, SRAMs                54.5 mW
+power, clock network        28.9 mW
+static IR drop, VDD         0.039% (0.70 mV)  3% with the top's
+static IR drop, VSS         0.035% (0.63 mV)  3% with the top's
+=========================== ================= =================
+
+The top's grid may drop at most 3% less the block's figure, as in
+section 5.2.
+
+11.6 Hand-off views
+-------------------
+
+``make LEVEL=x8 handoff`` builds the views from the derivative's final
+database (``build/x8/eco/fleurance_msd.odb``) and its merged GDS
+(``build/x8/final/fleurance_msd.gds``) into ``build/x8/handoff``. It
+never runs a stage of the layout flow, and it stops if either input is
+missing. ``HANDOFF_SOURCE`` points it at a folder that holds a copy of
+the database, the GDS and the SRAM views, and ``HANDOFF_BUILD`` at
+another folder to write into. The files are those of section 9, with
+the SDC of func, shift and capture written in one session. ``make
+LEVEL=x8 handoff-fails`` and ``make LEVEL=x8 compare-views`` run the
+checks of section 9 on the derivative's views.
+
+On the layout of run r19 (run r21), each model and the abstract agree on
+163 signal pins, every signal pin touches the die edge, and the 143
+supply shapes lie on met5. Each model's arcs agree with the block to
+4 ps at every corner once the top applies the block's derates. Without
+them the top sees the outputs up to 5% early at the latest and 5% late
+at the earliest (0.230 ns and 0.221 ns on frq_word[9] at ss), so the top
+must time the block with the derates of section 9. The models leave out
+the same exceptions as in section 9, and their input arcs give smp_i[5]
+0.702 ns of hold at the block's pin at ss.
+
+11.7 Differences from release 1.x
+---------------------------------
+
+What differs at the block's boundary is listed in the following table.
+Everything else in sections 1 to 10 holds for the derivative.
+
+=========================== ========================== ===========================
+item                        release 1.x                derivative (run r19)
+=========================== ========================== ===========================
+LANES, CAPABILITY           4, 0x0000_0184             8, 0x0000_0188
+accepted load               half load, 11.25 Msym/s    full load, 22.5 Msym/s
+frequency-word latency      section 10.2               at most 18 cycles at every
+                                                       accepted rate
+die (um)                    2,688.24 x 1,800.64        2,941.70 x 1,969.28
+pin positions               section 2                  section 11.2
+met5 straps, VDD and VSS    65 and 65                  71 and 72
+cells (no taps, fill,       82,884                     134,384
+SRAMs)
+scan chains                 8 of 984 and 985 flops     8 of 1,351 and 1,352 flops
+capture timing              ECO on the 1.0 database    in the flow, from the first
+                                                       clock tree on
+clock trunk of G2 and G3    one trunk each             shared, inverter pair
+power on the workload       124.9 mW (run r12)         173.0 mW
+=========================== ========================== ===========================
+
+11.8 Pending items
+------------------
+
+The sign-off command did not sign off run r19. Its setup slack at
+ss_100C_1v60 is -0.112 ns on 4 endpoints, the output-overflow flags from
+the soft ring's pointers in G3 to the register bank in the interface
+region, and the restoring inverters of the shared trunk see 0.87 to
+0.90 ns of clock slew against 0.75 ns. Hold is +0.001 ns at ff in every
+mode. The sign-off record of the derivative and its mutant bar are open
+as well. DRC, LVS, IR drop, crossings, equivalence and the gate-level
+runs pass. Both timing misses are left to the derivative's closing run, whose repair
+can move the clock of the capturing registers or add a repeater to the
+trunk, and either can move pins' timing, clock latencies and power. The
+views of section 11.6 are therefore built again from the closed layout,
+and its figures replace those of run r19 here.

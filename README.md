@@ -196,6 +196,11 @@ into `build/x8`. `DESIGN_FILE=design.json` builds release 1.1's RTL at
 eight lanes in its place, and `make measure-x8` runs the nine testbench
 runs on that RTL (run r16). `make LEVEL=x8 clock-budget` estimates each
 clock region's insertion on the placed derivative from its far sinks.
+`make LEVEL=x8 handoff` writes the derivative's views from its final
+database and GDS into `build/x8/handoff` without running a layout stage,
+and `HANDOFF_SOURCE` and `HANDOFF_BUILD` point it at a copy of a layout
+and another folder. Run r21 built them from a copy of run r19's layout,
+and its figures for the top are in the integration notes, section 11.
 
 ## Tools
 
