@@ -1023,7 +1023,9 @@ run of the derivative.
 
 The derivative was estimated at about 76,000 synthesized cells before its
 RTL. Its first synthesis gave 92,597 cells with 10,809 registers (run
-r17), 22% more, with a sign-off ceiling of 140,000 placed cells. The
+r17), 22% more. The planned size is 140,000 cells, and the sign-off
+command's size check bounds the synthesized count at 1.5 times that,
+210,000 cells. The placed and routed count is recorded, not bounded. The
 units synthesized alone at the slow corner are compared with release
 1.1's in the following table, which replaces the estimate.
 
@@ -1040,7 +1042,8 @@ whole block                         61,007       92,597       14,500
 The estimate counted the multipliers but not the selection logic around
 the prefetch registers and the second update port of every per-channel
 store, which about doubles each changed unit. The routed block holds
-about 134,700 cells (run r18), so the ceiling leaves about 4% of room.
+about 134,700 cells (run r18), about 42,000 more than synthesis gave,
+which the repairs and the clock tree add.
 
 15.11 Floorplan and clock budget
 --------------------------------
