@@ -27,7 +27,7 @@
     "rtl/msd_sram_1024x8.sv",
     "rtl/msd_sram_256x32.sv",
     "rtl/msd_sync.sv",
-    "rtl/msd_west_if.sv"
+    "rtl/x8/msd_west_if_x8.sv"
   ],
   "inc": [],
   "clocks": [

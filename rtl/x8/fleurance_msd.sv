@@ -263,7 +263,7 @@ module fleurance_msd #(
     // West interface (IF)
     // ------------------------------------------------------------------
 
-    msd_west_if u_west_if (
+    msd_west_if_x8 u_west_if (
         .clk               (clk_if),
         .rst_n             (rst_n),
         .smp_valid         (smp_valid),
