@@ -329,20 +329,31 @@ module msd_interpolator_x8 (
     // Checks
     // ==================================================================
 
+    // The checks start at the first reset, because from a simulator's
+    // random start one channel can sit in both pipes until the reset
+    // clears them
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // No channel in both pipes of a stage
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         taps_valid[0] && taps_valid[1] |-> taps_item[0].channel != taps_item[1].channel);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         cubic_valid[0] && cubic_valid[1] |-> cubic_item[0].channel != cubic_item[1].channel);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         middle_valid[0] && middle_valid[1] |-> middle_item[0].channel != middle_item[1].channel);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         last_valid[0] && last_valid[1] |-> last_item[0].channel != last_item[1].channel);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         interp0_valid && interp1_valid |-> interp0_channel != interp1_channel);
 
 endmodule
