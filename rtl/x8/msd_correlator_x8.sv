@@ -408,13 +408,23 @@ module msd_correlator_x8 (
     // Checks
     // ==================================================================
 
+    // The checks start at the first reset, because a simulator's random
+    // start can break them before the reset has cleared the registers
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // The two pipes never carry one channel in the same stage. Each check
     // starts at the second edge, because the flops keep their power-up
     // values until the first edge that sees the reset.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         1'b1 |=> (interp_valid[0] && interp_valid[1] |-> interp_channel[0] != interp_channel[1]));
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         1'b1 |=> (product_valid[0] && product_valid[1] |-> product_channel[0] != product_channel[1]));
 
 endmodule

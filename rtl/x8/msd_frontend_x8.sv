@@ -555,22 +555,32 @@ module msd_frontend_x8 (
         end
     end
 
-    assert property (@(posedge clk_fe) disable iff (!rst_n)
+    // The checks start at the first reset, because a simulator's random
+    // start can break them before the reset has cleared the registers
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk_fe or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk_fe) disable iff (!rst_n || !checks_armed)
         grant_valid[0] |-> issue_ready[0]);
 
-    assert property (@(posedge clk_fe) disable iff (!rst_n)
+    assert property (@(posedge clk_fe) disable iff (!rst_n || !checks_armed)
         grant_valid[1] |-> issue_ready[1]);
 
-    assert property (@(posedge clk_fe) disable iff (!rst_n)
+    assert property (@(posedge clk_fe) disable iff (!rst_n || !checks_armed)
         grant_valid[0] && grant_valid[1] |-> grant_channel[0] != grant_channel[1]);
 
     // One read per ring
-    assert property (@(posedge clk_fe) disable iff (!rst_n)
+    assert property (@(posedge clk_fe) disable iff (!rst_n || !checks_armed)
         $onehot0(fetch_grant[0]) && $onehot0(fetch_grant[1]));
 
     // No prefetch entry overwritten
     for (genvar c = 0; c < 8; c++) begin : g_prefetch_check
-        assert property (@(posedge clk_fe) disable iff (!rst_n)
+        assert property (@(posedge clk_fe) disable iff (!rst_n || !checks_armed)
             (arrived[c] & prefetch_valid[c]) == 4'd0);
     end
 

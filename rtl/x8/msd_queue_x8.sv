@@ -102,9 +102,19 @@ module msd_queue_x8 #(
         end
     end
 
+    // The checks start at the first reset, because a simulator's random
+    // start can break them before the reset has cleared the registers
+    bit checks_armed = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Four entries cover the densest burst of symbol ends. The check starts
     // at the second edge, after the power-up values are gone.
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
         1'b1 |=> (store0 && store1 |-> count < 3'd4));
 
 endmodule
