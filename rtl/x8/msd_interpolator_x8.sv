@@ -337,6 +337,8 @@ module msd_interpolator_x8 (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             checks_armed <= 1'b1;
+        end else begin
+            checks_armed <= checks_armed;
         end
     end
 
