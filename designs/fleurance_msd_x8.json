@@ -86,7 +86,8 @@
       "+test=resets +seed=1",
       "+test=sparse +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=pipes +seed=1"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

@@ -5,13 +5,17 @@
 module queue_probe (
     input logic       clk,
     input logic       rst_n,
+    input logic [7:0] chan_clear,
     input logic       enter0,
+    input logic [2:0] enter0_channel,
     input logic       enter1,
+    input logic [2:0] enter1_channel,
     input logic [2:0] count
 );
 
-    int both_entered = 0;
-    int depth_max    = 0;
+    int both_entered    = 0;
+    int depth_max       = 0;
+    int cleared_entered = 0;
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
@@ -21,11 +25,15 @@ module queue_probe (
             if (int'(count) > depth_max) begin
                 depth_max = int'(count);
             end
+            if ((enter0 && chan_clear[enter0_channel]) || (enter1 && chan_clear[enter1_channel])) begin
+                cleared_entered = cleared_entered + 1;
+            end
         end
     end
 
     final begin
-        $display("PROBE queue %m two_entered %0d depth_max %0d", both_entered, depth_max);
+        $display("PROBE queue %m two_entered %0d depth_max %0d cleared_entering %0d",
+                 both_entered, depth_max, cleared_entered);
     end
 
 endmodule
@@ -54,11 +62,14 @@ module pipe_probe (
 endmodule
 
 bind msd_queue_x8 queue_probe u_queue_probe (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enter0 (enter0),
-    .enter1 (enter1),
-    .count  (count)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .chan_clear     (chan_clear),
+    .enter0         (enter0),
+    .enter0_channel (enter0_channel),
+    .enter1         (enter1),
+    .enter1_channel (enter1_channel),
+    .count          (count)
 );
 
 bind msd_interpolator_x8 pipe_probe u_pipe_probe (
