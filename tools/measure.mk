@@ -28,21 +28,23 @@ measure-x8:
 	        "$$(grep -h 'BENCH\|FIGURE lanes\|latency\|dropped\|PROBE' $(MEASURE_DIR)/$$run.log | tr '\n' ' ')"; \
 	done | tee $(MEASURE_DIR)/summary.txt
 
-# The nine runs on the derivative with probes of pipe 1's outputs and of
-# both queues (cycles in which two entries arrive, largest depth)
-QUEUE_DIR := build/measure_queues
-X8_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fleurance_msd_x8.json'))['files']))")
+# The derivative's own runs with probes of pipe 1's outputs and of both
+# queues (cycles in which two entries arrive, largest depth, entries of
+# a channel in its clear cycle), at most four simulators at once
+QUEUE_DIR  := build/measure_queues
+QUEUE_JOBS ?= 4
+QUEUE_RUNS := $(shell python3 -c "import json; print(' '.join(','.join(w.lstrip('+') for w in a.split()) for a in json.load(open('designs/fleurance_msd_x8.json'))['bench']['plusargs']))")
+X8_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fleurance_msd_x8.json'))['files']))")
 
 measure-queues:
 	rm -rf $(QUEUE_DIR) && mkdir -p $(QUEUE_DIR)
-	@for run in $(MEASURE_RUNS); do \
-	    { $(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv tb/fleurance_msd_tb.sv \
+	@printf '%s\n' $(QUEUE_RUNS) | xargs -P $(QUEUE_JOBS) -I RUN sh -c \
+	    '$(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv tb/fleurance_msd_tb.sv \
 	        $(X8_RTL) sim/*.v tests/cases/queue_probe.sv \
 	        -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	        $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=11.111 > $(QUEUE_DIR)/$$run.log 2>&1; \
-	      echo $$? > $(QUEUE_DIR)/$$run.rc; } & \
-	done; wait
-	@for run in $(MEASURE_RUNS); do \
+	        $$(echo "+RUN" | sed "s/,/ +/g") +period_ns=11.111 > $(QUEUE_DIR)/RUN.log 2>&1; \
+	      echo $$? > $(QUEUE_DIR)/RUN.rc'
+	@for run in $(QUEUE_RUNS); do \
 	    printf '%-28s rc %s  %s\n' $$run "$$(cat $(QUEUE_DIR)/$$run.rc)" \
 	        "$$(grep -h 'BENCH PASS\|BENCH FAIL\|PROBE' $(QUEUE_DIR)/$$run.log | sed 's/fleurance_msd_tb.dut.//' | tr '\n' ' ')"; \
 	done | tee $(QUEUE_DIR)/summary.txt
