@@ -37,6 +37,7 @@ r17   eba9970   placement      8     108,782 -0.304   -0.304   -0.960   n/m     
 r17   eba9970   placement      8     72,325  -0.011   -0.011   -0.956   n/m      n/m   42.40% of 4.950 mm2 core, release 1.1's RTL
 r18   42fa2e9   sign-off       8     134,679 -0.118   -0.186   +0.034   0        0     45.26% of 5.783 mm2 core
 r19   becc04f   sign-off       8     134,384 -0.112   -0.139   +0.001   0        0     45.84% of 5.690 mm2 core
+r20   b57e4fd   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   testbench with pipes run
 r21   642de03   hand-off       8     n/m     n/m      n/m      n/m      n/m      n/m   views of run r19's layout
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
@@ -81,5 +82,8 @@ placement count placed standard cells without taps and macros.
   area.
 * ``r19_derivative_clock_tree.rst``: the derivative's clock tree taken
   apart by stage, the measures, and the second pass on the fixed outline.
+* ``r20_derivative_testbench.rst``: the derivative's pipes run, its words
+  timed to the cycle, the probes of pipe 1 and both queues, and the
+  mutants at both lane counts.
 * ``r21_derivative_handoff.rst``: the derivative's views for the top from
   a copy of run r19's layout, and their models against the block.
