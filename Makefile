@@ -226,6 +226,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/handoff$(LEVEL:%=_%).mk
 include tools/growth.mk
+include tools/correlate.mk
 include tools/eco.mk
 ifneq ($(LEVEL),)
 include tools/levels.mk
@@ -446,13 +447,33 @@ ci-x8:
 # target refuses that.
 SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
 
-# Every level, one after the other, since a run of the derivative
-# takes most of the machine's memory: release 1.x with its capture ECO,
-# then the derivative with X8_SIGNOFF_FLAGS
+# Both levels side by side where the machine has the memory for both,
+# else one after the other: release 1.x with its capture ECO, then the
+# derivative with X8_SIGNOFF_FLAGS. The derivative's run took about
+# 28 GB (run r18). Release 1.x's two runs are taken to need as much
+# again, which was not measured.
+SIGNOFF_PARALLEL_GB ?= 64
+
 signoff:
-	@status=0; \
-	$(MAKE) signoff-release || status=1; \
-	$(MAKE) signoff-x8 || status=1; \
+	@mkdir -p build/signoff; \
+	status=0; \
+	available=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	if [ "$$available" -ge $(SIGNOFF_PARALLEL_GB) ]; then \
+	    echo "signoff: $$available GB available, both levels side by side"; \
+	    for level in release x8; do \
+	        { $(MAKE) signoff-$$level > build/signoff/level_$$level.log 2>&1; \
+	          echo $$? > build/signoff/level_$$level.rc; } & \
+	    done; \
+	    wait; \
+	    for level in release x8; do \
+	        cat build/signoff/level_$$level.log; \
+	        [ "$$(cat build/signoff/level_$$level.rc)" = 0 ] || status=1; \
+	    done; \
+	else \
+	    echo "signoff: $$available GB available, under $(SIGNOFF_PARALLEL_GB), one level after the other"; \
+	    $(MAKE) signoff-release || status=1; \
+	    $(MAKE) signoff-x8 || status=1; \
+	fi; \
 	exit $$status
 
 # The derivative from a clean checkout to GDS, the sign-off command on

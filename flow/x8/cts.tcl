@@ -211,7 +211,18 @@ foreach entry $gate_entries {
     }
 }
 
-set trunk_nets {}
+# The shared wire is cut into stretches of at most this length, each
+# driven by a clkbuf_16 that stands beside the farthest gate within
+# reach of the stretch's driver. Routed at the layers' own width, the
+# trunk reads about 0.30 ohm/um and 0.19 fF/um of routed wire at the
+# slow corner with the kit's cut resistance, and a clkinv_16 drives
+# 2,000 um within about 0.5 ns of slew against the 0.75 ns limit. A
+# repeater costs the gates behind it more than the shorter wire gains:
+# one halfway put G2 at 3.514 ns, and one beside G2 put G3 at 3.614 ns
+# (run r23), so the derivative's 1,890 um trunk has none.
+set trunk_repeater      sky130_fd_sc_hd__clkbuf_16
+set trunk_repeater_span 2000.0
+
 if {[llength $paired]} {
     set wire   [odb::dbNet_create $block clock_pair_wire]
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_pair_driver] clock_pair_driver]
@@ -221,39 +232,68 @@ if {[llength $paired]} {
     lassign [centre $paired] x y
     set distance [expr {max(hypot($x - $root_x, $y - $root_y), 1.0)}]
     set step [expr {min($clock_branch_reach * $size, $distance) / $distance}]
-    $driver setLocation [expr {round($root_x + ($x - $root_x) * $step)}] [expr {round($root_y + ($y - $root_y) * $step)}]
+    set driver_x [expr {round($root_x + ($x - $root_x) * $step)}]
+    set driver_y [expr {round($root_y + ($y - $root_y) * $step)}]
+    $driver setLocation $driver_x $driver_y
     $driver setPlacementStatus PLACED
-    lappend trunk_nets [$wire getName]
+
+    # Gates from the nearest, each on the stretch that reaches it
+    set ordered {}
+    foreach entry $paired {
+        set gate [$block findInst [file dirname [lindex $entry 0]]]
+        lassign [inst_point $gate] gate_x gate_y
+        lappend ordered [list $gate [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]]
+    }
+    set ordered [lsort -real -index 1 $ordered]
+    set span    [expr {$trunk_repeater_span * $size}]
+    set net     $wire
+    set start   0.0
+    set last    {}
+    set index   0
+    set stretch_of {}
+    foreach item $ordered {
+        lassign $item gate length
+        if {$length - $start > $span && $last ne ""} {
+            lassign $last previous previous_length
+            incr index
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_repeater] \
+                "clock_pair_repeater_$index"]
+            set next [odb::dbNet_create $block "clock_pair_wire_$index"]
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $next
+            $repeater setLocation {*}[$previous getLocation]
+            $repeater setPlacementStatus PLACED
+            set net   $next
+            set start $previous_length
+        }
+        dict set stretch_of [$gate getName] [list $net $index]
+        set last $item
+    }
+    puts [format "cts: paired trunk of %.0f um in %d stretches" [expr {[lindex $ordered end 1] / $size}] [expr {$index + 1}]]
 }
 foreach entry $paired {
     set gate [$block findInst [file dirname [lindex $entry 0]]]
     regexp {u_gate(\d+)} [$gate getName] -> number
+    lassign [dict get $stretch_of [$gate getName]] net index
     set edge    [odb::dbNet_create $block "clock_pair_edge_$number"]
     set restore [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_pair_restore] "clock_pair_restore_$number"]
-    [$restore findITerm A] connect $wire
+    [$restore findITerm A] connect $net
     [$restore findITerm Y] connect $edge
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $edge
     $restore setLocation {*}[$gate getLocation]
     $restore setPlacementStatus PLACED
-    puts "cts: [$gate getName], on the paired trunk"
+    puts "cts: [$gate getName], on the paired trunk's stretch $index"
 }
 
 # One trunk driver for each other gate keeps each driver's wire to
-# one gate
+# one gate. Every trunk is routed at the layers' own width and
+# spacing: sign-off's extraction takes a wire of double width at the
+# resistance of the least width, while the flow's halved it, so that
+# the two read the paired trunk 0.34 kohm and 0.08 pF apart (run r22).
 if {[llength $buffered]} {
-    foreach entry [buffer_groups [bisect $buffered 1] $clock_root_buffer clock_trunk $root_point $clock_branch_reach] {
-        set driver [$block findInst [file dirname [lindex $entry 0]]]
-        lappend trunk_nets [[[$driver findITerm X] getNet] getName]
-    }
-}
-
-# The trunk crosses the die, so it is routed at twice the width and
-# spacing of the layers
-create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
+    buffer_groups [bisect $buffered 1] $clock_root_buffer clock_trunk $root_point $clock_branch_reach
 }
 
 # ------------------------------------------------------------------
@@ -277,6 +317,43 @@ foreach mux [lrange $muxes 1 end] port [lrange $scan_roots 1 end] {
     set branches [build_star [[$mux findITerm X] getNet] {} clock_$port $clock_leaf_size \
         $clock_branch_leaves 0 $clock_tree_buffer [inst_point $mux] $clock_branch_reach $clock_relay_distance]
     puts "cts: $port, $branches branches"
+}
+
+# ------------------------------------------------------------------
+# Late clock for the output-overflow flags
+# ------------------------------------------------------------------
+
+# The output-overflow flags of the status word are computed from the
+# soft ring's pointers in G3 and cross the die to the register bank,
+# which the interface region clocks about 2 ns before G3 launches
+# them. A clkbuf_2 on their leaf clocks them about 0.28 ns later at
+# the slow corner, within the region's insertion and skew targets
+# (run r22).
+set late_bits   {16 23}
+set late_buffer sky130_fd_sc_hd__clkbuf_2
+set late_pins   {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_control\.u_register_bank\.status\[(\d+)\]} $name -> bit]} continue
+    if {$bit < [lindex $late_bits 0] || $bit > [lindex $late_bits 1]} continue
+    set clock_pin [$inst findITerm CLK]
+    dict lappend late_pins [[$clock_pin getNet] getName] "[$inst getName]/CLK"
+}
+dict for {net pins} $late_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [inst_point [$block findInst [file dirname $pin]]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set point [list [expr {$sum_x / [llength $pins] / $size}] [expr {$sum_y / [llength $pins] / $size}]]
+    insert_buffer -buffer_cell $late_buffer -load_pins [get_pins $pins] -location $point \
+        -buffer_name clock_status_late -net_name clock_status_late
+    puts "cts: $net, [llength $pins] status flops clocked late"
+}
+if {[dict size $late_pins] == 0} {
+    error "cts: no output-overflow flag found for the late clock"
 }
 
 set_propagated_clock [all_clocks]
