@@ -215,11 +215,12 @@ foreach entry $gate_entries {
 # driven by a clkbuf_16 that stands beside the farthest gate within
 # reach of the stretch's driver. Routed at the layers' own width, the
 # trunk reads about 0.30 ohm/um and 0.19 fF/um of routed wire at the
-# slow corner with the kit's cut resistance, and a clkinv_16 drives
-# 2,000 um within about 0.5 ns of slew against the 0.75 ns limit. A
-# repeater costs the gates behind it more than the shorter wire gains:
-# one halfway put G2 at 3.514 ns, and one beside G2 put G3 at 3.614 ns
-# (run r23), so the derivative's 1,890 um trunk has none.
+# slow corner with the kit's cut resistance. A clkinv_16 took the
+# derivative's 1,890 um trunk, routed over 2,545 um, to 0.65 ns
+# of slew at its far inverter against the 0.75 ns limit. A repeater
+# costs the gates behind it more than the shorter wire gains: one
+# halfway put G2 at 3.514 ns, and one beside G2 put G3 at 3.614 ns, so
+# the derivative's trunk has none (run r23).
 set trunk_repeater      sky130_fd_sc_hd__clkbuf_16
 set trunk_repeater_span 2000.0
 

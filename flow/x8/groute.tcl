@@ -35,11 +35,17 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 # The full setup repair, not the few-cell one of release 1.x. The
 # derivative's global routes open about 2.6 ns short on some 3,000
 # ends, and the few-cell repair took that for out of reach and stopped
-# after two small steps at -1.7 ns (run r23).
+# after two small steps at -1.7 ns. The global routes also read setup
+# 0.75 to 0.94 ns worse than the routed block on three passes, so a
+# repair to the flow's margin here left 47.1% of the fixed outline in
+# cells against 46%. It stops 0.6 ns short of the margin in this
+# estimate instead (run r23).
+set groute_setup_margin -0.6
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
