@@ -192,28 +192,31 @@ the clock roots; that rests on the sky130 scan flops' Liberty, which
 gives the checks of D no condition on SCE (run r14). The ECO stage that
 would pad a capture miss has been run only as a trial on this layout.
 
-The full-rate derivative has weaknesses of its own. Its waiting order
-and the ring fetch's tie-break rarely decide anything: three channels
-request together only when two took a backward step in the cycle before
-a third sample arrives, which none of the nine runs was seen to reach, so
-the testbench would not tell either rule from another. Pipe 1 and the
-queues are little used by the nine runs (``make measure-queues``, with
-probes bound to the interpolator and both queues): pipe 1 carries 20
-outputs in the workload, which are the extra outputs of the eight
-channels' pull-in, 258 in period_below and at most 60 elsewhere, and two
-symbols enter the queues in one cycle only in period_below (7 times,
-depth at most 1). The queues' deeper states, cancelled entries and a
-same-channel write still pending (a history entry that leaves one cycle
-after the channel's previous one) were reached only by a unit testbench
-outside the project; the testbench's history follower would count that
-last case one cycle late if a run reached it beside a nearly full
-history.
-Six mutants of the derivative's draw survive or are set aside and none
-changes what the interface defines (``signoff/pending``). The
-interpolator's pipe assertions fail from a random start before the
-first reset in Verilator, a state that no sign-off run uses. The
-placement estimate of the clock budget (``make LEVEL=x8 clock-budget``)
-reads G2 and G4 over 3.5 ns where the routed tree meets them.
+The full-rate derivative has weaknesses of its own. The nine runs of
+release 1.x's list rarely decide its waiting order or the ring fetch's
+tie-break. The pipes run (run r20) times every frequency word to the
+cycle that the waiting order, pipe order and both queues predict, and
+a copy of the testbench that served channels in a fixed order, and one
+that gave fetch ties to the higher channel, both failed it there. The
+queues still reach a depth of 2 at most, not their derived depth of 4,
+and a word that a clear should cancel but that leaves the west port
+before the clear's register write is acknowledged would be counted as
+the old session's word, a window that the testbench cannot see. The
+pipes run also found the west port's channel and word changing between
+words after a clear, which the derivative's own west interface fixes
+(msd_west_if_x8). Release 1.x's shared msd_west_if loads the same
+registers on every cycle, and no run at four lanes reaches a clear in
+the cycle of a word, so the same fault was neither shown nor ruled out
+there. Six mutants of the derivative's draw survive or are set aside
+and none changes what the interface defines (``signoff/pending``).
+The derivative's assertions start at the first reset. From a random
+start in Verilator, release 1.x's slot sequencer assertion still fires
+at the first clock edge (seed 4 of ten, single run), a state that no
+sign-off run uses. The placement estimate of the clock budget
+(``make LEVEL=x8 clock-budget``) leaves out the derivative's own tree
+structure and the trunk's wire resistance (specification, section
+15.11), and reads G2 and G4 over 3.5 ns where the routed tree meets
+them.
 
 3. Checks outside the testbench
 ===============================

@@ -1071,16 +1071,35 @@ the band length of the trial outline before placement, and at least
 structure, which the derivative's flow records with its figures at
 placement and on the routed block.
 
-The derivative's tree differs from section 8.1 in three ways (runs r17
-and r19). G2 and G3 share one trunk driven by an inverter pair, a
+The derivative's tree differs from section 8.1 in four ways (runs r17,
+r19 and r23). G2 and G3 share one trunk driven by an inverter pair, a
 clkinv_16 beside the mux and a clkinv_4 beside each gate, which carries
-the wire to gates up to 1,850 um east of the mux. The flow's extraction
-puts the slew at the restoring inverters at 0.65 ns, and the sign-off
-command's at 0.87 to 0.90 ns against 0.75 ns (run r19), so the trunk
-still needs a repeater or a shorter run. An SRAM clock pin more than 600 um from its branch gets a leaf
-half way along. A region's roots take up to 12 branches, and relays
-stand only beyond 1,200 um (Manhattan distance), because every load on a
-gate costs its whole region about 0.03 ns.
+the wire to gates up to 1,850 um east of the mux. The trunks are routed
+at the layers' own width and spacing, and the paired trunk has no
+repeater, because a clkbuf_16 halfway or beside G2 cost G2 or G3 more
+than the shorter wire gained. Routed over 2,545 um it reads 0.65 ns of
+slew at its far inverter against 0.75 ns. An SRAM clock pin more than
+600 um from its branch gets a leaf half way along. A region's roots take
+up to 12 branches, and relays stand only beyond 1,200 um (Manhattan
+distance), because every load on a gate costs its whole region about
+0.03 ns. The eight output-overflow flags of the status word, which the
+soft ring's pointers in G3 drive across the die into the register bank,
+are clocked through a clkbuf_2 on their leaves, later than the rest of
+the interface region and within its insertion and skew targets. Their
+function and their timing at the register port are unchanged.
+
+The flow extracts with the kit's resistance of each cut (via3 3.41 ohm,
+via4 0.38 ohm), as sign-off does, and then reads the trunk's slew and
+hold at ff within 0.015 ns of the sign-off command (run r22). The
+routed insertion at ss is 1.669 ns in the interface region and 2.762,
+3.315, 3.232 and 3.114 ns in G1 to G4, with skew at most 0.423 ns (run
+r23). ``make LEVEL=x8 clock-budget`` estimates insertion on the placed
+block by scaling release 1.x's routed insertion with each region's
+distance to its far sinks, and prices the paired trunk by its wire
+capacitance alone. It leaves out the derivative's own tree structure
+and the trunk's resistance, reads G2 and G4 over 3.5 ns where the
+routed tree meets them, and serves to compare placements. The routed
+clock report decides.
 
 15.12 Test and verification
 ---------------------------
@@ -1107,6 +1126,18 @@ interface region's early clock. They are left to closure, whose repair
 or ECO can move the capturing registers' clock or the path's buffers.
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
+
+One change followed, from a failing test. The completed testbench's
+pipes run (run r20) cleared a channel while its word sat in the tracking
+unit's output register, and the west port's channel and word then
+changed with ``frq_valid`` low, against section 3 of the interface. The
+derivative has its own west interface since commit 488f91f, whose
+frequency-word registers load only with a valid word. The assertions of
+the derivative's modules start at the first reset since commits 3ccddaa
+to cdb4686, which leave the netlist unchanged. The closure (runs r22 to
+r24) called for no further RTL change, and the output-overflow flags
+close by the late clock of section 15.11 with their timing at the
+register port unchanged.
 
 The outline is fixed from the routed cell, tap and macro area of the
 first full pass at 46% and 1.5:1, wide, as shown in the following table.
