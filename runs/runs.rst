@@ -39,6 +39,10 @@ r18   42fa2e9   sign-off       8     134,679 -0.118   -0.186   +0.034   0       
 r19   becc04f   sign-off       8     134,384 -0.112   -0.139   +0.001   0        0     45.84% of 5.690 mm2 core
 r20   b57e4fd   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   testbench with pipes run
 r21   642de03   hand-off       8     n/m     n/m      n/m      n/m      n/m      n/m   views of run r19's layout
+r22   877ee1e   timing         8     134,384 -0.281   n/m      +0.009   n/m      n/m   run r19's layout, kit's cut resistance
+r23   c39368c   routing        8     139,479 +0.185   0.000    +0.146   0        0     46.89% of 5.690 mm2 core
+r24   176078a   sign-off       8     139,479 +0.364   0.000    +0.128   0        0     46.89% of 5.690 mm2 core, electrical failed
+r24   ca8fc82   sign-off       8     139,609 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -87,3 +91,11 @@ placement count placed standard cells without taps and macros.
   mutants at both lane counts.
 * ``r21_derivative_handoff.rst``: the derivative's views for the top from
   a copy of run r19's layout, and their models against the block.
+* ``r22_derivative_correlation.rst``: the flow's timing against the
+  sign-off command's on one database, the cut resistance and the
+  double-width trunk, before and after.
+* ``r23_derivative_closure.rst``: the paired trunk without repeater or
+  double width, the late clock of the output-overflow flags, the repair
+  at global route and the area, pass by pass.
+* ``r24_derivative_signoff.rst``: the derivative's closing sign-off runs,
+  the ECO stage's slew repair on the extracted wires and the own checks.

@@ -37,3 +37,25 @@ fleurance_msd_capture,setup_slack_ns,0.503518
 fleurance_msd_capture,synth_cells,55964
 fleurance_msd_capture,timed_endpoints,69289
 fleurance_msd_capture,wire_length_um,3.22051e+06
+fleurance_msd_x8,bench_cycles_per_symbol,4
+fleurance_msd_x8,bench_decision_feedback_cycles,4
+fleurance_msd_x8,bench_frequency_latency_cycles,13
+fleurance_msd_x8,bench_lanes,8
+fleurance_msd_x8,cell_area_um2,1.25097e+06
+fleurance_msd_x8,core_area_um2,5.6896e+06
+fleurance_msd_x8,decision_feedback_cycles,4
+fleurance_msd_x8,die_area_um2,5.79303e+06
+fleurance_msd_x8,die_aspect,1.49379
+fleurance_msd_x8,excepted_endpoints,380
+fleurance_msd_x8,exceptions,20
+fleurance_msd_x8,frequency_latency_cycles,15
+fleurance_msd_x8,hold_slack_ns,0.129137
+fleurance_msd_x8,max_delays_ns,71.111
+fleurance_msd_x8,metric_lanes,8
+fleurance_msd_x8,period_ns,11.111
+fleurance_msd_x8,power_mw,177.979
+fleurance_msd_x8,setup_slack_ns,0.36419
+fleurance_msd_x8,symbol_cycles,4
+fleurance_msd_x8,synth_cells,94595
+fleurance_msd_x8,timed_endpoints,93659
+fleurance_msd_x8,wire_length_um,5.54234e+06
