@@ -400,23 +400,22 @@ die is 2,941.70 x 1,969.28 um (5.793 mm2), and the core of 2,921.46 x
 inside the south and north edges. Signals route on met1 to met4, and the
 grid uses met4 and met5, as in release 1.x.
 
-The figures of this section come from the layout of run r19, the
-derivative's second full pass, which is not yet signed off (section
-11.8). The final figures follow from the closing run, which replaces
-those of run r19 in every table below, and the tables keep their rows.
+The figures of this section come from the layout of the closing run
+(run r24), whose state is given in section 11.8.
 
 11.2 Pins
 ---------
 
 Every signal pin touches the die edge, and the north edge holds none.
 Positions are pin centres in um from the die's south-west corner along
-the edge, read from the DEF of run r19 by ``scripts/pin_table.py`` (run
-r21). Pin shapes and layers are those of section 2: west and east pins
-are met3 rectangles 0.80 um deep and 0.30 um wide (2.00 um deep for the
-clocks), and south pins are met2 rectangles 0.14 um wide and 0.485 um
-deep. The pitch column gives the least step between two bits of a bus.
-The bits of most buses are not in index order, so the abstract gives the
-place of each bit.
+the edge, read from the final DEF by ``scripts/pin_table.py`` (run r24).
+Placement places the pins of each edge beside their logic, so they
+moved between passes. Pin shapes and layers are those of section 2:
+west and east pins are met3 rectangles 0.80 um deep and 0.30 um wide
+(2.00 um deep for the clocks), and south pins are met2 rectangles 0.14
+um wide and 0.485 um deep. The pitch column gives the least step between
+two bits of a bus. The bits of most buses are not in index order, so the
+abstract gives the place of each bit.
 
 The west edge carries the sample input, the frequency word output and
 the clk_core pair, as listed in the following table.
@@ -424,16 +423,17 @@ the clk_core pair, as listed in the following table.
 ==================== === ==== ===== ================== ===== ======================================
 port                 dir bits layer position (um)      pitch note
 ==================== === ==== ===== ================== ===== ======================================
-``rst_core_n``       in  1    met3  755.14
-``smp_channel[2:0]`` in  3    met3  911.54 to 930.58   9.52  index order
-``frq_word[17:0]``   out 18   met3  933.30 to 1,014.90 1.36  15 bits up to 960.50, the other three
-                                                             at 991.78, 1,004.02 and 1,014.90
-``smp_i[11:0]``      in  12   met3  959.14 to 1,008.10 1.36  mixed with smp_q and the frq ports
+``rst_core_n``       in  1    met3  576.98
+``frq_word[17:0]``   out 18   met3  585.14 to 1,097.86 1.36  nine bits at 759.22 to 797.30, the
+                                                             rest spread among the other ports
+``frq_channel[2:0]`` out 3    met3  760.58 to 828.58   4.08  frq_valid and smp_channel among its
+                                                             bits
+``frq_valid``        out 1    met3  761.94
+``smp_channel[2:0]`` in  3    met3  763.30 to 768.74   2.72  index order
+``smp_valid``        in  1    met3  844.90
+``smp_q[11:0]``      in  12   met3  923.78 to 1,016.26 1.36  mixed with smp_i and frq_word
+``smp_i[11:0]``      in  12   met3  930.58 to 1,009.46 1.36  mixed with smp_q and frq_word
 ``clk_core``         in  1    met3  961.18                   2.00 um deep
-``smp_q[11:0]``      in  12   met3  965.94 to 1,013.54 1.36  mixed with smp_i and the frq ports
-``frq_channel[2:0]`` out 3    met3  975.46 to 983.62   2.72  frq_valid and smp_q among its bits
-``frq_valid``        out 1    met3  982.26
-``smp_valid``        in  1    met3  984.98
 ==================== === ==== ===== ================== ===== ======================================
 
 The east edge carries the soft-decision output and the clk_fs pair, as
@@ -442,11 +442,12 @@ listed in the following table.
 =================== === ==== ===== ================== ===== ===================================
 port                dir bits layer position (um)      pitch note
 =================== === ==== ===== ================== ===== ===================================
-``fs_valid``        out 1    met3  746.98
-``fs_ready``        in  1    met3  748.34
-``fs_soft[7:0]``    out 8    met3  752.42 to 800.02   1.36  fs_channel and rst_fs_n among its bits
-``fs_channel[2:0]`` out 3    met3  760.58 to 806.82   5.44  two among the bits of fs_soft
-``rst_fs_n``        in  1    met3  764.66
+``fs_ready``        in  1    met3  579.70
+``fs_soft[7:0]``    out 8    met3  583.78 to 609.62   1.36  fs_channel, fs_valid and rst_fs_n
+                                                            among its bits
+``fs_valid``        out 1    met3  585.14
+``fs_channel[2:0]`` out 3    met3  587.86 to 606.90   8.16  among the bits of fs_soft
+``rst_fs_n``        in  1    met3  590.58
 ``clk_fs``          in  1    met3  961.18                   2.00 um deep
 =================== === ==== ===== ================== ===== ===================================
 
@@ -456,21 +457,21 @@ pins, as listed in the following table.
 =================== === ==== ===== ====================== ===== ======================
 port                dir bits layer position (um)          pitch note
 =================== === ==== ===== ====================== ===== ======================
-``scan_in[1:0]``    in  2    met2  1,961.67 to 1,962.59   0.92  index order
+``cfg_req``         in  1    met2  1,961.67
+``scan_in[0]``      in  1    met2  1,962.59
 ``cfg_addr[7:0]``   in  8    met2  1,963.51 to 1,970.87   0.92  index order, cfg_ack
                                                                 among its bits
 ``cfg_ack``         out 1    met2  1,969.03
 ``cfg_rdata[31:0]`` out 32   met2  1,971.79 to 2,000.31   0.92
-``cfg_req``         in  1    met2  2,001.23
-``cfg_wdata[31:0]`` in  32   met2  2,002.15 to 2,030.67   0.92
-five pins           in  5    met2  2,031.59 to 2,035.27   0.92  cfg_write, clk_cfg,
+``cfg_wdata[31:0]`` in  32   met2  2,001.23 to 2,029.75   0.92
+five pins           in  5    met2  2,030.67 to 2,034.35   0.92  cfg_write, clk_cfg,
                                                                 rst_cfg_n, scan_clk,
                                                                 scan_en in that order
-``scan_in[6:2]``    in  5    met2  2,036.19 to 2,039.87   0.92  index order
+``scan_in[6:1]``    in  6    met2  2,035.27 to 2,039.87   0.92  index order
 ``scan_mode``       in  1    met2  2,040.79
 ``scan_out[6:0]``   out 7    met2  2,041.71 to 2,047.23   0.92  index order
-``scan_in[7]``      in  1    met2  2,107.03
-``scan_out[7]``     out 1    met2  2,309.43
+``scan_in[7]``      in  1    met2  2,122.67
+``scan_out[7]``     out 1    met2  2,235.83
 =================== === ==== ===== ====================== ===== ======================
 
 11.3 Constraints by mode
@@ -495,7 +496,7 @@ release 1.0 database, the derivative's flow times capture beside the
 other two modes from the first clock tree on. All three SDC files of
 the hand-off are therefore written from the same final database. The
 derivative has 8 scan chains of 1,351 and 1,352 flops, 10,809 flops in
-all (run r19).
+all (runs r19 and r24).
 
 11.4 Clock latencies
 --------------------
@@ -503,54 +504,55 @@ all (run r19).
 The clock tree has the regions and the gates of section 4. It differs
 from release 1.x's in the shared trunk of G2 and G3, driven by an
 inverter pair, in a leaf half way to each SRAM clock pin more than 600 um
-from its branch, and in relays beyond 1,200 um (*Fleurance-MSD detector
+from its branch, in relays beyond 1,200 um, and in the late leaves of
+the status word's output-overflow flags (*Fleurance-MSD detector
 specification*, section 15.11). The insertion of each region is given
 in ns in the following table, as the latest rising clock arrival at the
 region's clock pins, SRAM pins included, and the earliest as that less
 the skew, both without derates. The figures are those of the clock
-report on the final database of run r19, with the kit's maximum rules at
-ss_100C_1v60 and its minimum rules at ff_n40C_1v95. The hand-off of run
-r21 gave the same figures on a copy of that database with its own
+report on the final database of run r24, with the kit's maximum rules at
+ss_100C_1v60 and its minimum rules at ff_n40C_1v95 and the kit's cut
+resistance. The hand-off of run r24 gave the same figures with its own
 extraction.
 
 ====== ===== ======== ======== ======== ======== =====
 region sinks ss       ss       ff       ff       limit
              earliest latest   earliest latest
 ====== ===== ======== ======== ======== ======== =====
-IF     256   1.273    1.395    0.480    0.532    1.80
-G1     2,844 2.569    2.847    0.934    1.041    3.50
-G2     3,153 3.014    3.368    1.095    1.226    3.50
-G3     3,056 2.970    3.312    1.083    1.207    3.50
-G4     1,403 2.816    3.183    1.003    1.156    3.50
+IF     256   1.274    1.669    0.481    0.635    1.80
+G1     2,844 2.521    2.763    0.917    1.014    3.50
+G2     3,154 2.948    3.318    1.072    1.214    3.50
+G3     3,056 2.889    3.231    1.056    1.183    3.50
+G4     1,402 2.690    3.113    0.978    1.134    3.50
 ====== ===== ======== ======== ======== ======== =====
 
 The port budgets count from the mean arrival of each clock at the
 block's registers, midway between early and late under the 5% derate.
-The means that the sign-off command read in run r19 are listed in ns in
+The means that the sign-off command read in run r24 are listed in ns in
 the following table. A top register that exchanges data with a port is
 balanced against the mean of the port's clock.
 
 ========= ============ ============ ============ ======================================
 clock     ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 port registers off the mean, ss
 ========= ============ ============ ============ ======================================
-clk_core  2.986        1.697        1.155        0.426 at most (limit 0.5)
-clk_fs    1.281        0.715        0.475        0.028 at most (limit 0.6)
-clk_cfg   0.981        0.549        0.372        0.038 at most (limit 1.2)
-scan_clk  5.827        3.202        2.109        1.006 at most (limit 1.2), shift and
+clk_core  2.896        1.604        1.072        0.345 at most (limit 0.5)
+clk_fs    1.304        0.730        0.485        0.020 at most (limit 0.6)
+clk_cfg   1.036        0.577        0.391        0.073 at most (limit 1.2)
+scan_clk  5.355        2.937        1.926        0.667 at most (limit 1.2), shift and
                                                  capture
 ========= ============ ============ ============ ======================================
 
-The interface region is clocked 1.5 to 2.0 ns ahead of the gated
-regions' latest pins at ss, so the west port registers see a short
-clock path, as in release 1.x.
+The interface region's latest pin is clocked 1.1 to 1.7 ns ahead of
+the gated regions' latest pins at ss (run r24), so the west port
+registers see a short clock path, as in release 1.x.
 
 11.5 Power
 ----------
 
 The supply pair is that of section 5, one VDD and one VSS pin made of
 horizontal met5 straps across the core from x = 10.12 um to 2,931.58 um,
-as listed in the following table (run r19, read by
-``scripts/pin_table.py`` in run r21). The top joins them on met5 at
+as listed in the following table (read by ``scripts/pin_table.py`` from
+the final DEF, run r24, as from run r19's). The top joins them on met5 at
 their west and east ends, as in section 5.1.
 
 ==== ===== ====== ========== ============================ ==========
@@ -561,17 +563,17 @@ VSS  met5  72     1.60       24.48 to 1,955.68            27.20
 ==== ===== ====== ========== ============================ ==========
 
 The power and the static IR drop that the sign-off command gave in run
-r19 are listed in the following table. Both are computed at
+r24 are listed in the following table. Both are computed at
 tt_025C_1v80 on the workload, with 5 mW added to each SRAM's own power
 and an ideal supply on every met5 strap, as in section 5.2, so they are
 estimates (section 8).
 
 =========================== ================= =================
-figure                      run r19           limit
+figure                      run r24           limit
 =========================== ================= =================
-power, whole block          173.0 mW
-power, SRAMs                54.5 mW
-power, clock network        28.9 mW
+power, whole block          178.0 mW
+power, SRAMs                54.6 mW
+power, clock network        28.7 mW
 static IR drop, VDD         0.039% (0.70 mV)  3% with the top's
 static IR drop, VSS         0.035% (0.63 mV)  3% with the top's
 =========================== ================= =================
@@ -593,15 +595,17 @@ the SDC of func, shift and capture written in one session. ``make
 LEVEL=x8 handoff-fails`` and ``make LEVEL=x8 compare-views`` run the
 checks of section 9 on the derivative's views.
 
-On the layout of run r19 (run r21), each model and the abstract agree on
+On the final layout (run r24), each model and the abstract agree on
 163 signal pins, every signal pin touches the die edge, and the 143
-supply shapes lie on met5. Each model's arcs agree with the block to
-4 ps at every corner once the top applies the block's derates. Without
-them the top sees the outputs up to 5% early at the latest and 5% late
-at the earliest (0.230 ns and 0.221 ns on frq_word[9] at ss), so the top
-must time the block with the derates of section 9. The models leave out
-the same exceptions as in section 9, and their input arcs give smp_i[5]
-0.702 ns of hold at the block's pin at ss.
+supply shapes lie on met5. ``make LEVEL=x8 handoff-fails`` refused a
+moved pin, supply straps on met4 and a model cut short. Each model's
+arcs agree with the block to 7 ps at every corner once the top applies
+the block's derates. Without them the top sees the outputs up to 5%
+early at the latest and 5% late at the earliest (0.216 ns and 0.220 ns
+on frq_word[9] at ss), so the top must time the block with the derates
+of section 9. The models leave out the same exceptions as in section 9,
+and their input arcs give smp_i[5] 0.934 ns of hold at the block's pin
+at ss.
 
 11.7 Differences from release 1.x
 ---------------------------------
@@ -610,7 +614,7 @@ What differs at the block's boundary is listed in the following table.
 Everything else in sections 1 to 10 holds for the derivative.
 
 =========================== ========================== ===========================
-item                        release 1.x                derivative (run r19)
+item                        release 1.x                derivative (run r24)
 =========================== ========================== ===========================
 LANES, CAPABILITY           4, 0x0000_0184             8, 0x0000_0188
 accepted load               half load, 11.25 Msym/s    full load, 22.5 Msym/s
@@ -619,27 +623,20 @@ frequency-word latency      section 10.2               at most 18 cycles at ever
 die (um)                    2,688.24 x 1,800.64        2,941.70 x 1,969.28
 pin positions               section 2                  section 11.2
 met5 straps, VDD and VSS    65 and 65                  71 and 72
-cells (no taps, fill,       82,884                     134,384
+cells (no taps, fill,       82,884                     139,624
 SRAMs)
 scan chains                 8 of 984 and 985 flops     8 of 1,351 and 1,352 flops
 capture timing              ECO on the 1.0 database    in the flow, from the first
                                                        clock tree on
 clock trunk of G2 and G3    one trunk each             shared, inverter pair
-power on the workload       124.9 mW (run r12)         173.0 mW
+power on the workload       124.9 mW (run r12)         178.0 mW
 =========================== ========================== ===========================
 
 11.8 Pending items
 ------------------
 
-The sign-off command did not sign off run r19. Its setup slack at
-ss_100C_1v60 is -0.112 ns on 4 endpoints, the output-overflow flags from
-the soft ring's pointers in G3 to the register bank in the interface
-region, and the restoring inverters of the shared trunk see 0.87 to
-0.90 ns of clock slew against 0.75 ns. Hold is +0.001 ns at ff in every
-mode. The sign-off record of the derivative and its mutant bar are open
-as well. DRC, LVS, IR drop, crossings, equivalence and the gate-level
-runs pass. Both timing misses are left to the derivative's closing run, whose repair
-can move the clock of the capturing registers or add a repeater to the
-trunk, and either can move pins' timing, clock latencies and power. The
-views of section 11.6 are therefore built again from the closed layout,
-and its figures replace those of run r19 here.
+The sign-off command's closing run (run r24) passed every check on the
+final layout in the three modes except the mutant bar of the testbench
+(25 of 30 caught against 26), which stands in the pending list with its
+reason and concerns no view of this section. Its figures are recorded in
+the project's run file, so later runs are held to them.
