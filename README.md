@@ -225,9 +225,9 @@ routed layout is [doc/x8/layout.png](doc/x8/layout.png).
 ## Checks
 
 The test command is `make ci` (also run by `.ci/run`). It runs two sides
-at once, each on four threads, in about 21 minutes for a clean clone on
-this machine. The release side holds release 1.1's build inputs to the
-sums of its commit (`make release-check`, with `release-check-fails`
+at once, each on four threads, in 13 to 21 minutes for a clean clone (13
+minutes for commit `659f4e3` with an empty HOME). The release side holds
+release 1.1's build inputs to the sums of its commit (`make release-check`, with `release-check-fails`
 refusing a changed copy), and runs the sign-off command's lock, design,
 bench, coverage and mutant checks with the shared testbench, the
 elaboration check of the lane counts, the flow from synthesis through
