@@ -8,6 +8,10 @@
 include = ["signoff/fleurance_msd_x8.limits.toml"]
 design  = "designs/fleurance_msd_x8.json"
 
+# The mutant proof on a block of this size stops undecided within the
+# default time-out, and so does every survivor's replacement analysis
+patience = 10
+
 [vars]
 build = "build/x8"
 
