@@ -108,60 +108,6 @@ test: the derivative's own west interface (`488f91f`) holds the
 frequency word between valid words. Its testbench, shared with release
 1.x, is that of commit `b57e4fd`, and its outline is a die of 2,941.70 x
 1,969.28 um. The figures below come from the closing sign-off run (run
-r24, commit `ca8fc82`, the layout of `6b8f046`) and the own checks on
-the same layout unless the run column names another. That run ends
-SIGNOFF OPEN: every check passes but the mutant bar, which stands in
-`signoff/pending`, so the derivative is not signed off yet.
-
-| target | specification | measured | run | state |
-|---|---|---|---|---|
-| lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r12 | met |
-| metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r12 | met |
-| frequency-correction latency | 18 cycles or less | 13 at one channel, 15 at eight | bench `single`, `workload` | met at the accepted rates |
-| decision feedback, one symbol at full rate | 4 cycles or less | 8.00 cycles between a channel's decisions at the built 4 lanes, one symbol at the 4-lane rate; 4.00 at 8 lanes in the private 8-lane copy of run r09 | r12, r09 | met in proportion to the lane count |
-| setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.504 / +1.943 / +2.518 ns | r12 | met |
-| hold, func, ss / tt / ff | 0 or more | +0.477 / +0.199 / +0.100 ns | r12 | met |
-| setup / hold, shift, worst corner | 0 or more | +9.903 / +0.092 ns | r12 | met |
-| setup, capture, ss / ff | 0 or more | +9.903 / +16.093 ns | r15 | met |
-| hold, capture, ss / ff | 0 or more | +0.406 / +0.092 ns | r15 | met |
-| capture ECO, frozen (ports, pins, pin order, outline, placement, clock tree, logic) | unchanged but sizes and buffers | no change: the ECO's DEF is the released DEF byte for byte (own check); the sign-off check refuses identical layouts | r15 | open, tool: row |
-| uncertainty, setup / hold | 0.33 / 0.05 ns | in the SDC of every mode, sdc check passes | r12, r15 | met |
-| insertion delay, gated regions, ss | 3.5 ns or less | 2.62 to 3.36 ns (0.96 to 1.21 at ff) | r12 | met |
-| insertion delay, interface region, ss | 1.8 ns or less | 1.35 ns (0.51 at ff) | r12 | met |
-| skew within each region, ss | 0.6 ns or less | 0.17 to 0.55 ns | r12 | met |
-| flops behind the regional gates | 85% or more | 95.3% (7,509 of 7,876) | r12 | met |
-| gate enables, both corners, propagated clocks | 0 or more | setup +7.60 ns, hold +0.44 ns at worst | r12 | met |
-| clock-pin slew at tt | 150 ps or less | 116.7 ps | r12 | met |
-| utilization (cells, diodes, taps, macros over core) | 46% | 46.28% on the final block | r12 | met |
-| outline | 1.5:1, wide, fixed at freeze | die 2,688.24 x 1,800.64 um (4.841 mm2, 1.493) | r12 | met |
-| signal layers / grid layers | met1-met4 / met4-met5 | as specified, routing check passes | r12 | met |
-| static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.038% VDD, 0.036% VSS (est.) | r12 | met |
-| power on the workload | recorded | 124.9 mW, SRAMs 53.0 mW (est.) | r12 | recorded |
-| DRC / LVS | clean | 0 markers / 11 of 11 items | r12 | met |
-| clock-domain crossings | every crossing listed | 10 of 10 items | r12 | met |
-| testbench, coverage | BENCH PASS, 90% / 90% | 9 runs pass, 99.0% lines / 97.4% branches | r12 | met |
-| mutants, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | r12 | met |
-| scan chains | 8, balanced, shifted through | 8 of 984 and 985 flops, shift simulation passes | r12 | met |
-| cells (first estimate 37,000) | estimate | 55,964 synthesized, 82,884 placed | r12 | recorded |
-
-Figures that rest on the SRAM timing views are estimates, because the kit
-gives those views at the typical corner only (marked *est.*); the slack
-of every path that touches an SRAM is an estimate in the same way. The
-decision-feedback figure is the spacing of one channel's decisions at the
-east port, which bounds the loop and does not count its stages (plan
-section 13).
-
-## Full-rate derivative (release 2.0, in progress)
-
-`fleurance_msd_x8` is the same block at LANES = 8 with a front end that
-serves two outputs per cycle (specification, section 15), so that it
-accepts full load, 22.5 Msym/s over all channels, with the frequency
-correction within 18 cycles. Its RTL (`rtl/x8/` beside the shared units
-of `rtl/`) was frozen at `eba9970` and changed once since, from a failing
-test: the derivative's own west interface (`488f91f`) holds the
-frequency word between valid words. Its testbench, shared with release
-1.x, is that of commit `b57e4fd`, and its outline is a die of 2,941.70 x
-1,969.28 um. The figures below come from the closing sign-off run (run
 r24, commit `ca8fc82`, the layout of `6b8f046`) and the own checks on the same layout unless the run
 column names another. That run ends SIGNOFF OPEN: every check passes but the mutant bar, which stands in `signoff/pending`, so the derivative is not signed off yet.
 
