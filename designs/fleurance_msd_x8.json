@@ -76,7 +76,9 @@
       "tb/fleurance_msd_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/queue_depth_pattern.txt"
+    ],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=single +seed=1",
@@ -87,7 +89,8 @@
       "+test=sparse +seed=1",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
-      "+test=pipes +seed=1"
+      "+test=pipes +seed=1",
+      "+test=queues +seed=1"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"
