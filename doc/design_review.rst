@@ -198,17 +198,19 @@ tie-break. The pipes run (run r20) times every frequency word to the
 cycle that the waiting order, pipe order and both queues predict, and
 a copy of the testbench that served channels in a fixed order, and one
 that gave fetch ties to the higher channel, both failed it there. The
-queues still reach a depth of 2 at most, not their derived depth of 4,
-and a word that a clear should cancel but that leaves the west port
-before the clear's register write is acknowledged would be counted as
-the old session's word, a window that the testbench cannot see. The
-pipes run also found the west port's channel and word changing between
-words after a clear, which the derivative's own west interface fixes
-(msd_west_if_x8). Release 1.x's shared msd_west_if loads the same
-registers on every cycle, and no run at four lanes reaches a clear in
-the cycle of a word, so the same fault was neither shown nor ruled out
-there. Six mutants of the derivative's draw survive or are set aside
-and none changes what the interface defines (``signoff/pending``).
+queues reach a depth of 2 at most, not their derived depth of 4, and a
+search over arrival orders and clears with the timing step held at 0
+found none above zero (run r26). A channel enabled while words of its
+old session still leave takes samples through the enable's handshake,
+and the new session's first sample fixes the cycle of the clear, after
+which an old word fails (run r26). The pipes run also found the west port's
+channel and word changing between words after a clear, which the
+derivative's own west interface fixes (msd_west_if_x8). Release 1.x's
+shared msd_west_if loads the same registers on every cycle, and the
+registers run shows the fault there (run r26, *Fleurance-MSD
+integration*, section 10.3), where it stands in ``signoff/pending``. Six
+mutants of the derivative's draw survive or are set aside and none
+changes what the interface defines (``signoff/pending``).
 The derivative's assertions start at the first reset. From a random
 start in Verilator, release 1.x's slot sequencer assertion still fires
 at the first clock edge (seed 4 of ten, single run), a state that no

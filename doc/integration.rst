@@ -371,19 +371,63 @@ about 27 cycles (*Fleurance-MSD detector specification*, section 5.3). The
 18-cycle limit then holds only for locked channels whose periods are 4.005
 samples or more. One channel at full load keeps 12 to 13 cycles.
 
-10.3 Pending items
+10.3 Frequency word between words after a clear
+-----------------------------------------------
+
+The west port's ``frq_channel`` and ``frq_word`` registers load from the
+tracking unit in every clk_core cycle, and a channel clear cancels a
+word in the tracking unit's output register by its valid flag alone.
+When the write that enables channel c clears it in the cycle after the
+tracking unit took a symbol of c, the word is cancelled as it must be,
+but its channel and value still reach ``frq_channel`` and ``frq_word``
+one cycle after the clear, with ``frq_valid`` low, and stay there until
+the next word. *Fleurance-MSD interface*, section 3, requires both
+outputs to hold the last word's values between words. A channelizer
+that takes the word only while ``frq_valid`` is high is not affected.
+One that reads ``frq_word`` between words sees the cancelled correction
+of channel c's old session.
+
+The clear can only meet such a word while words of the channel's old
+session still leave, through the whole handshake of the enable write
+that follows the disable. With clk_cfg at 25 MHz the clear took effect
+29 clk_core cycles after the disable at the earliest (run r26), and at
+the accepted rates every word leaves within 18 cycles of its symbol's
+last sample. The fault therefore needs a backlog in the channel's ring
+at the disable, as one channel taking a sample in every cycle at a
+period below 4.000 samples leaves, or a register port fast enough to
+bring the clear within 18 cycles of the disable. The testbench's
+``registers`` run builds such backlogs, and the clear met a word in the
+output register in two of its eight clears at release 1.x (run r26).
+Release 1.x's RTL is released and frozen, so the fault stays, and the
+full-rate derivative loads both registers only with a valid word.
+
+10.4 Pending items
 ------------------
 
-The release 1.0 configuration has no open item: runs r12 and r15 passed
-every check of the sign-off command on it, and the project's own checks
-passed on the same layout. The capture configuration of release 1.1 has
-one: the sign-off command's frozen check stops on a final layout that is
-its start byte for byte, which the capture ECO's layout is, since
-capture closed on the 1.0 database with nothing to repair. That item
-stands in ``signoff/pending`` with a reason that starts with 'tool:', and
-``make capture-unchanged``, which passes only if the ECO's DEF is the
-released DEF byte for byte, stands in for it (run r15). Every other
-check passed in that configuration too.
+Runs r12 and r15 passed every check of the sign-off command on release
+1.0 and 1.1 with the testbench of their time, and the project's own
+checks passed on the same layout. Since run r26 the shared testbench
+shows the fault of section 10.3, and the open items of release 1.x's two
+configurations, which share design.json and the testbench, are listed
+in the following table. Each stands in ``signoff/pending`` with its
+reason.
+
+============================ ============== ===================================================
+item                         configuration  reason
+============================ ============== ===================================================
+bench, ``registers`` run     both           the fault of section 10.3 fails the hold check
+gatesim, ``registers`` run   both           the netlists carry the same west port
+coverage, mutants            both           these checks need every run to pass, and stop with
+                                            an error
+frozen                       capture        the check stops on a final layout that is its start
+                                            byte for byte ('tool:' row)
+============================ ============== ===================================================
+
+The capture ECO's layout is its start byte for byte, since capture
+closed on the 1.0 database with nothing to repair. ``make
+capture-unchanged``, which passes only if the ECO's DEF is the released
+DEF byte for byte, stands in for the frozen check (run r15).
+
 11. Full-rate derivative
 ========================
 

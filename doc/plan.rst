@@ -896,6 +896,11 @@ entry leaving in every cycle of the interval, the queue holds at most
 min(2L, L/2 + 6) - L entries, which is largest at L = 4: four entries.
 The queue has four entries. An entry waits at most four cycles: eight
 symbols that end two per cycle in cycles 0 to 3 leave in cycles 0 to 7.
+The largest depth found is two entries, reached with the timing steps
+of the pipes run (runs r20 and r26). A search over every arrival order
+and every clear of one channel, in a cycle model of section 15.3 that
+holds the timing step at 0, found no depth above zero (run r26). It
+leaves the timing steps out and is a search, not a proof.
 
 15.6 Tracking and the frequency-word queue
 ------------------------------------------
@@ -918,8 +923,10 @@ turn. Both queues therefore see the same entries one cycle apart, let
 one leave per cycle, and serve in pipe order with the same waits, so
 every history write keeps the fixed offset from its symbol's frequency
 word that release 1.x has (section 13). The frequency-word queue has four
-entries by the derivation of section 15.5. While it holds an entry,
-tracking counts as busy for gate 4.
+entries by the derivation of section 15.5, and the search and runs of
+that section found it no deeper than the history write queue, two
+entries at most. While it holds an entry, tracking counts as busy for
+gate 4.
 
 15.7 Frequency-correction latency
 ---------------------------------
