@@ -6,7 +6,7 @@ Run r20 left three cases of the shared testbench open: a frequency word
 that a clear cancels but that leaves the west port before ``cfg_ack``
 returns, release 1.x's west interface at a clear landing on a ready
 word, and the depth of the derivative's two queues. The testbench
-(commit a80a9bb) now finds the cycle of each clear that meets words
+(commit 6c7f063) now finds the cycle of each clear that meets words
 still leaving, clears channels with a backlog in the ``registers`` run,
 and replays the densest arrival order of a queue search in a new
 ``queues`` run of the derivative. The sign-off command's function checks
@@ -101,7 +101,7 @@ with an error when a run fails.
 3. Queue depth
 ==============
 
-The queue search (branch ``queue-search``, commit 8d85f05) closed the
+The queue search (``scripts/queue_search.py``, commit 18a0e57) closed the
 reachable states of a cycle model of section 15.3 of the specification
 over every arrival order and every clear of one channel: 186,624 states,
 closed after 12 cycles. Clears of two or more channels in one cycle

@@ -43,8 +43,9 @@ r22   877ee1e   timing         8     134,384 -0.281   n/m      +0.009   n/m     
 r23   c39368c   routing        8     139,479 +0.185   0.000    +0.146   0        0     46.89% of 5.690 mm2 core
 r24   176078a   sign-off       8     139,479 +0.364   0.000    +0.128   0        0     46.89% of 5.690 mm2 core, electrical failed
 r24   ca8fc82   sign-off       8     139,609 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
-r26   a80a9bb   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   registers run fails on the west port
-r26   a80a9bb   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   clear window checked, queues run
+r25   1365e5d   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   mutant proof at patience 1, 10, 100
+r26   6c7f063   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   registers run fails on the west port
+r26   6c7f063   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   clear window checked, queues run
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -101,6 +102,8 @@ placement count placed standard cells without taps and macros.
   at global route and the area, pass by pass.
 * ``r24_derivative_signoff.rst``: the derivative's closing sign-off runs,
   the ECO stage's slew repair on the extracted wires and the own checks.
+* ``r25_mutant_proof.rst``: the derivative's mutant check at three
+  values of patience, and the proof's fixed time limit.
 * ``r26_testbench_last_cases.rst``: the clear's cycle found from the
   samples that meet an enable, release 1.x's west port at a clear on a
   ready word, and the queue search's pattern replayed.
