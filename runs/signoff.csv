@@ -1,6 +1,7 @@
 name,figure,value
 fleurance_msd,bench_cycles_per_symbol,8
 fleurance_msd,bench_decision_feedback_cycles,8
+fleurance_msd,bench_frequency_latency_cycles,16
 fleurance_msd,bench_lanes,4
 fleurance_msd,cell_area_um2,794565
 fleurance_msd,core_area_um2,4.74605e+06
@@ -20,6 +21,7 @@ fleurance_msd,timed_endpoints,46201
 fleurance_msd,wire_length_um,3.22051e+06
 fleurance_msd_capture,bench_cycles_per_symbol,8
 fleurance_msd_capture,bench_decision_feedback_cycles,8
+fleurance_msd_capture,bench_frequency_latency_cycles,16
 fleurance_msd_capture,bench_lanes,4
 fleurance_msd_capture,cell_area_um2,794565
 fleurance_msd_capture,core_area_um2,4.74605e+06
