@@ -333,6 +333,22 @@ unless each model and the abstract agree on the ports, every signal pin
 touches the die edge and the supply pins lie on met5 only. ``make
 compare-views`` times the block and each model on the same ports.
 
+The views of release 1.1's layout written in run r27 are listed in the
+following table with the checks that ran on them.
+
+=============================== ==============================================
+check                           run r27
+=============================== ==============================================
+ports, abstract against models  163 signal pins on the die edge, the same in
+                                the abstract and in each corner's model
+supply shapes                   130 on met5, none below
+``make handoff-fails``          refused a pin moved inside the die, supply
+                                straps on met4 and a model cut short
+model against block, with the   within 6 ps on every compared arc at ss, tt
+block's derates                 and ff (frq_word[9] at ss: 4.930 ns in the
+                                block, 4.936 ns in the model)
+=============================== ==============================================
+
 The models' setup and hold arcs contain the block's derated paths, but
 their clock-to-output arcs carry no OCV derate. The top must therefore time
 the block with the same derates (0.95 early and 1.05 late on cell and net
@@ -426,7 +442,9 @@ frozen                       capture        the check stops on a final layout th
 The capture ECO's layout is its start byte for byte, since capture
 closed on the 1.0 database with nothing to repair. ``make
 capture-unchanged``, which passes only if the ECO's DEF is the released
-DEF byte for byte, stands in for the frozen check (run r15).
+DEF byte for byte, stands in for the frozen check (run r15). Release
+2.0's run (run r27) ended SIGNOFF OPEN for both configurations with the
+items of the table open and every other check passed.
 
 11. Full-rate derivative
 ========================
@@ -445,7 +463,9 @@ inside the south and north edges. Signals route on met1 to met4, and the
 grid uses met4 and met5, as in release 1.x.
 
 The figures of this section come from the layout of the closing run
-(run r24), whose state is given in section 11.8.
+(run r24). Release 2.0's run (run r27) rebuilt the same layout from a
+clean checkout, and every figure that its sign-off run recorded equals
+run r24's. Its state is given in section 11.8.
 
 11.2 Pins
 ---------
@@ -639,9 +659,9 @@ the SDC of func, shift and capture written in one session. ``make
 LEVEL=x8 handoff-fails`` and ``make LEVEL=x8 compare-views`` run the
 checks of section 9 on the derivative's views.
 
-On the final layout (run r24), each model and the abstract agree on
-163 signal pins, every signal pin touches the die edge, and the 143
-supply shapes lie on met5. ``make LEVEL=x8 handoff-fails`` refused a
+On the final layout (runs r24 and r27), each model and the abstract
+agree on 163 signal pins, every signal pin touches the die edge, and the
+143 supply shapes lie on met5. ``make LEVEL=x8 handoff-fails`` refused a
 moved pin, supply straps on met4 and a model cut short. Each model's
 arcs agree with the block to 7 ps at every corner once the top applies
 the block's derates. Without them the top sees the outputs up to 5%
@@ -658,7 +678,7 @@ What differs at the block's boundary is listed in the following table.
 Everything else in sections 1 to 10 holds for the derivative.
 
 =========================== ========================== ===========================
-item                        release 1.x                derivative (run r24)
+item                        release 1.x                derivative (run r27)
 =========================== ========================== ===========================
 LANES, CAPABILITY           4, 0x0000_0184             8, 0x0000_0188
 accepted load               half load, 11.25 Msym/s    full load, 22.5 Msym/s
@@ -673,14 +693,16 @@ scan chains                 8 of 984 and 985 flops     8 of 1,351 and 1,352 flop
 capture timing              ECO on the 1.0 database    in the flow, from the first
                                                        clock tree on
 clock trunk of G2 and G3    one trunk each             shared, inverter pair
-power on the workload       124.9 mW (run r12)         178.0 mW
+power on the workload       124.6 mW (run r27)         178.0 mW
 =========================== ========================== ===========================
 
 11.8 Pending items
 ------------------
 
-The sign-off command's closing run (run r24) passed every check on the
-final layout in the three modes except the mutant bar of the testbench
-(25 of 30 caught against 26), which stands in the pending list with its
-reason and concerns no view of this section. Its figures are recorded in
-the project's run file, so later runs are held to them.
+Release 2.0's run (run r27) passed every check of the sign-off command
+on the derivative's layout in the three modes except the mutant bar of
+the testbench (25 of 30 caught against 26), which stands in the pending
+list with its reason and concerns no view of this section. The sign-off
+command's proof cannot be given more time to replace a survivor (run
+r25). The figures are recorded in the project's run file, so later runs
+are held to them.

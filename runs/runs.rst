@@ -46,6 +46,8 @@ r24   ca8fc82   sign-off       8     139,609 +0.364   0.000    +0.129   0       
 r25   1365e5d   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   mutant proof at patience 1, 10, 100
 r26   6c7f063   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   registers run fails on the west port
 r26   6c7f063   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   clear window checked, queues run
+r27   fe0671d   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, testbench open
+r27   fe0671d   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -107,3 +109,6 @@ placement count placed standard cells without taps and macros.
 * ``r26_testbench_last_cases.rst``: the clear's cycle found from the
   samples that meet an enable, release 1.x's west port at a clear on a
   ready word, and the queue search's pattern replayed.
+* ``r27_release_2_0.rst``: release 2.0's ``make signoff`` from a clone,
+  both levels, the recorded latency figure of release 1.x, the hand-off
+  views and the release commit.
