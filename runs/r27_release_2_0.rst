@@ -3,17 +3,17 @@ r27: release 2.0 sign-off from a clone
 =======================================
 
 ``make signoff THREADS=7 X8_SIGNOFF_FLAGS=--record`` ran on a fresh
-clone of commit fe0671d with an empty build folder, from 02:46 to
-04:46 on 2026-12-22 (119 minutes). The machine had 15
-cores and 47 GB, under the 64 GB that both levels need side by side, so
-the target built and signed off release 1.x first and the derivative
-after it. The largest process took 14.3 GB. Sampled
-every 30 s, the memory in use on the machine reached 41.8 GB while the
-two release 1.x runs shared it with a run of the test command, and
-46.0 GB while the derivative's run shared it with the second run of
-section 3, which was too close to the machine's size to repeat. Both levels' layouts do not depend on the thread count:
-release 1.1's routed DEF at 4 and 8 threads, and the derivative's at 7
-and 8, were equal byte for byte before the run.
+clone of commit fe0671d with an empty build folder, from 02:46 to 04:46
+on 2026-12-22 (119 minutes). The machine had 15 cores and 47 GB, under
+the 64 GB that both levels need side by side, so the target built and
+signed off release 1.x first and the derivative after it. The largest
+process took 14.3 GB. Sampled every 30 s, the memory in use on the
+machine reached 41.8 GB while the two release 1.x runs shared it with a
+run of the test command, and 46.0 GB, near the machine's size, while the
+derivative's run shared it with the first run of section 3. Both levels'
+layouts do not depend on the thread count: release 1.1's routed DEF at 4
+and 8 threads, and the derivative's at 7 and 8, were equal byte for byte
+before the run.
 
 1. Release 1.x
 ==============
