@@ -304,12 +304,12 @@ sky130_fd_sc_hd and the sky130 SRAM macros, found through `PDK_ROOT`.
 | `designs/` | the derivative's design file |
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | scan shift and reset testbenches, broken inputs for the own checks, sums of release 1.1's inputs |
+| `tests/` | scan shift and reset testbenches, broken inputs for the own checks, sums of release 1.1's inputs, the queue search's arrival pattern |
 | `constraints/` | `func.sdc`, `shift.sdc`, `capture.sdc` |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO, view, GDS and report scripts; the derivative's own in `flow/x8/` |
 | `eco/` | the capture ECO on the released database, and its capture constraints for the views |
 | `tools/` | tool commands (make includes, synthesis script) |
-| `scripts/` | placement check, clock report, growth and view comparison, clock budget, release sums |
+| `scripts/` | placement check, clock report, growth and view comparison, clock budget, release sums, queue depth search |
 | `signoff/` | the two sign-off configurations (release 1.0 and the capture ECO), their shared part, the derivative's configuration, locked limits, pending items |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `doc/` | specification, interface, integration notes, design review, layout pictures (the derivative's in `doc/x8/`) |
