@@ -101,17 +101,18 @@ with an error when a run fails.
 3. Queue depth
 ==============
 
-The queue search (``scripts/queue_search.py``, commit 18a0e57) closed the
-reachable states of a cycle model of section 15.3 of the specification
-over every arrival order and every clear of one channel: 186,624 states,
-closed after 12 cycles. Clears of two or more channels in one cycle
-were sampled (53.4 million moves) and not exhausted. The model holds
-the timing step at 0, takes the clock gates as open in time and gives a
-clear as its cycle, without the register port's timing. Every sample is then fetched in the cycle after
-its write and issued two cycles later, so pipe 1 is never used, no two
-symbols end in one cycle, and both queues stay at a depth of 0. The
-densest order it gives, eight channels in turn with three symbols each,
-is ``tests/cases/queue_depth_pattern.txt``, which the ``queues`` run
+The queue search (``scripts/queue_search.py``, commit 18a0e57) closed
+the reachable states of a cycle model of section 15.3 of the
+specification over every arrival order and every clear of one channel:
+186,624 states, closed after 12 cycles. Clears of two or more channels
+in one cycle were sampled (53.4 million moves) and not exhausted. The
+model holds the timing step at 0, takes the clock gates as open in time
+and gives a clear as its cycle, without the register port's timing.
+Every sample is then fetched in the cycle after its write and issued two
+cycles later, so pipe 1 is never used, no two symbols end in one cycle,
+and both queues stay at a depth of 0. The densest order it gives, eight
+channels in turn with three symbols each, is
+``tests/cases/queue_depth_pattern.txt``, which the ``queues`` run
 replays from a reset with the rings followed. The largest depth found
 stays two entries, in the ``pipes`` run, whose timing steps the search
 leaves out. The specification's sections 15.5 and 15.6 give it beside
