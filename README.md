@@ -229,9 +229,9 @@ shows each.
 ## Checks
 
 The test command is `make ci` (also run by `.ci/run`). It runs two sides
-at once, each on four threads, in 13 to 21 minutes for a clean clone (21
-minutes for commit `fe0671d` with an empty HOME, beside the release run
-r27). The release side holds
+at once, each on four threads, in 13 to 21 minutes for a clean clone
+with an empty HOME (17 minutes for commit `fc51eb8`, and 21 for
+`fe0671d` beside the release run r27). The release side holds
 release 1.1's build inputs to the sums of its commit (`make release-check`, with `release-check-fails`
 refusing a changed copy), and runs the sign-off command's lock, design,
 bench, coverage and mutant checks with the shared testbench, the
