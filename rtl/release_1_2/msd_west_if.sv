@@ -1,0 +1,65 @@
+// ------------------------------------------------------------------
+// msd_west_if.sv (release 1.2): west port registers, words loaded
+// only when valid
+// ------------------------------------------------------------------
+
+module msd_west_if (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        smp_valid,
+    input  logic [2:0]  smp_channel,
+    input  logic [11:0] smp_i,
+    input  logic [11:0] smp_q,
+    input  logic [7:0]  chan_enable,
+    output logic        in_valid,
+    output logic [2:0]  in_channel,
+    output logic [11:0] in_i,
+    output logic [11:0] in_q,
+    input  logic        track_frq_valid,
+    input  logic [2:0]  track_frq_channel,
+    input  logic [17:0] track_frq_word,
+    output logic        frq_valid,
+    output logic [2:0]  frq_channel,
+    output logic [17:0] frq_word
+);
+
+    logic sample_valid;
+
+    // Sample input register
+    // The enable is applied after the register because the pins leave
+    // almost no time ahead of the early interface clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_valid <= 1'b0;
+            in_channel   <= '0;
+            in_i         <= '0;
+            in_q         <= '0;
+        end else begin
+            sample_valid <= smp_valid;
+            in_channel   <= smp_channel;
+            in_i         <= smp_i;
+            in_q         <= smp_q;
+        end
+    end
+
+    assign in_valid = sample_valid & chan_enable[in_channel];
+
+    // Frequency word output register. Channel and word load only with
+    // a valid word: a clear in the cycle after the tracking unit took a
+    // word of that channel cancels the word's valid flag, and the port
+    // must hold the last word's values between words.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frq_valid   <= 1'b0;
+            frq_channel <= '0;
+            frq_word    <= '0;
+        end else begin
+            frq_valid <= track_frq_valid;
+            if (track_frq_valid) begin
+                frq_channel <= track_frq_channel;
+                frq_word    <= track_frq_word;
+            end
+        end
+    end
+
+endmodule
