@@ -228,6 +228,9 @@ include tools/handoff$(LEVEL:%=_%).mk
 include tools/growth.mk
 include tools/correlate.mk
 include tools/eco.mk
+ifeq ($(LEVEL),)
+include tools/west.mk
+endif
 ifneq ($(LEVEL),)
 include tools/levels.mk
 
