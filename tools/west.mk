@@ -26,8 +26,8 @@ WEST_GDS     := $(WEST_BUILD)/final/$(DESIGN).gds
 WEST_NETS    := $(WEST_BUILD)/eco/nets.rpt
 WEST_CHANGED := u_west_if.frq_word* u_west_if.frq_channel*
 
-.PHONY: west west-synth west-patch west-gds west-nets west-checks west-function west-handoff west-compare \
-        west-picture eco-cones-fails signoff-west
+.PHONY: west west-synth west-patch west-gds west-nets west-checks west-reset-x west-function west-handoff west-compare \
+        west-picture eco-cones-fails compare-models-fails ci-west-eco signoff-west
 
 west: $(WEST_DB)
 west-synth: $(WEST_NETLIST)
@@ -107,19 +107,42 @@ $(WEST_NETS): $(ECO_DEF) $(WEST_DEF) scripts/def_nets.py
 
 # The clock report, the scan shift simulation, the reset simulation
 # on the 1.2 RTL, placement and utilization, in a folder of their own
-west-checks: $(WEST_DB) $(WEST_V)
+# The reset simulation takes the RTL files by its own rule: RTL is an
+# input of release 1.1's synthesis and must not be given on the command
+# line of a recursive make.
+# The clock report runs on release 1.1's database too, and each
+# region's insertion and skew are printed beside it.
+west-checks: $(WEST_DB) $(WEST_V) $(ECO_DB)
 	@status=0; \
-	$(MAKE) --no-print-directory clock-report scan-shift reset-x CHECKS_DIR=$(WEST_BUILD)/checks \
+	$(MAKE) --no-print-directory clock-report scan-shift CHECKS_DIR=$(WEST_BUILD)/checks \
 	    CLOCK_DB=$(WEST_DB) CLOCK_SPEF="slow=$(WEST_BUILD)/eco/slow.spef fast=$(WEST_BUILD)/eco/fast.spef" \
-	    SCAN_NETLIST=$(WEST_V) RTL="$(WEST_RTL)" || status=1; \
+	    SCAN_NETLIST=$(WEST_V) || status=1; \
+	$(MAKE) --no-print-directory clock-report CHECKS_DIR=$(WEST_BUILD)/checks/release_1.1 \
+	    CLOCK_DB=$(ECO_DB) CLOCK_SPEF="slow=$(ECO_BUILD)/eco/slow.spef fast=$(ECO_BUILD)/eco/fast.spef" \
+	    > $(WEST_BUILD)/checks/release_1.1.log 2>&1 || { tail -5 $(WEST_BUILD)/checks/release_1.1.log; status=1; }; \
+	python3 scripts/clock_compare.py $(WEST_BUILD)/checks/release_1.1/clock/clock_report.txt \
+	    $(WEST_BUILD)/checks/clock/clock_report.txt || status=1; \
+	$(MAKE) --no-print-directory west-reset-x || status=1; \
 	$(CHECK_FLOORPLAN) --only placement --only utilization $(WEST_DEF) || status=1; \
 	exit $$status
+
+west-reset-x: $(WEST_RTL)
+	@$(call RESET_X,$(WEST_RTL),$(WEST_BUILD)/checks/reset_x/reset_x.log); status=$$?; \
+	    grep "reset_x" $(WEST_BUILD)/checks/reset_x/reset_x.log; exit $$status
 
 # The function checks on the 1.2 RTL
 WEST_FUNCTION_OUT ?= build/signoff/west_function
 
 west-function:
 	signoff run signoff/$(DESIGN)_west.toml --only $(FUNCTION_CHECKS) --out $(WEST_FUNCTION_OUT) -j $(THREADS)
+
+# The ECO stage on release 1.1's database, the patch's refusal of a
+# cone that copies standing logic, and the sign-off command's
+# equivalence of the ECO's netlist with the resynthesized 1.2 RTL
+WEST_EQUIV_OUT ?= build/signoff/west_equiv
+
+ci-west-eco: $(WEST_DB) eco-cones-fails
+	signoff run signoff/$(DESIGN)_west.toml --only equiv --out $(WEST_EQUIV_OUT) -j $(THREADS)
 
 # ------------------------------------------------------------------
 # Hand-off
@@ -130,8 +153,11 @@ west-function:
 # with release 1.1's
 WEST_HANDOFF := $(WEST_BUILD)/handoff
 
+# The hand-off's folders are given by name: ECO_BUILD would also move
+# the capture ECO's own targets onto release 1.2's.
 west-handoff: $(WEST_DB) $(WEST_GDS)
-	$(MAKE) --no-print-directory handoff ECO_BUILD=$(WEST_BUILD) ROUTED_IN=$(WEST_DB) GDS_IN=$(WEST_GDS)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(WEST_HANDOFF) HANDOFF_WORK=$(WEST_BUILD)/handoff_work \
+	    ROUTED_IN=$(WEST_DB) GDS_IN=$(WEST_GDS)
 
 MODEL_TOLERANCE_PS ?= 10
 
@@ -146,6 +172,17 @@ west-compare: west-handoff
 	done; \
 	exit $$status
 
+# A model with one port's clock-to-output moved must be refused
+compare-models-fails: $(HANDOFF)/$(DESIGN)_tt_025C_1v80.lib tests/cases/model_word_late.sed
+	@mkdir -p $(WEST_BUILD)/cases
+	sed -f tests/cases/model_word_late.sed $< > $(WEST_BUILD)/cases/word_late.lib
+	@if cmp -s $< $(WEST_BUILD)/cases/word_late.lib; then echo "model_word_late.sed changed nothing"; exit 1; fi
+	@if python3 scripts/compare_models.py --tolerance-ps $(MODEL_TOLERANCE_PS) --before $< \
+	        --after $(WEST_BUILD)/cases/word_late.lib > $(WEST_BUILD)/cases/word_late.txt; then \
+	    cat $(WEST_BUILD)/cases/word_late.txt; echo "compare_models passed a moved port"; exit 1; fi
+	@grep "^FAIL  frq_word\[9\]" $(WEST_BUILD)/cases/word_late.txt
+	@echo "compare_models refused the moved clock-to-output of frq_word[9]"
+
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
@@ -156,7 +193,7 @@ west-compare: west-handoff
 signoff-west:
 	@status=0; \
 	$(MAKE) release-check || status=1; \
-	$(MAKE) gds capture-gds west-gds west-nets || status=1; \
+	$(MAKE) capture west-gds west-nets || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/$(DESIGN)_west.toml --out build/signoff/$(DESIGN)_west -j $(THREADS) $(WEST_SIGNOFF_FLAGS) \
 	    > build/signoff/$(DESIGN)_west.out 2>&1 || status=1; \
