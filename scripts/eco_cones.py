@@ -12,6 +12,8 @@
 # and for each of their inputs where it connects in the database.
 #
 # A cone ends at
+#   - an output port: the port's net in the database, which carries
+#     the same value where layout buffered the register's output;
 #   - an output of a register: the register's Q net in the database,
 #     or, where the old netlist fed that output straight into the
 #     changed register's D pin, the net at that D pin in the database
@@ -37,7 +39,7 @@
 #   new NAME            a net that the patch creates
 #   d INSTANCE          the net at INSTANCE/D in the database
 #   q INSTANCE          the net at INSTANCE/Q in the database
-#   port NAME           the net of port NAME
+#   port NAME           the net of port NAME (input or output)
 
 import argparse
 import re
@@ -205,6 +207,13 @@ def main():
     def ref(net, changed_register):
         """Where a net of the new netlist connects in the database."""
         if net in nets:
+            return nets[net]
+        # An output port: the port's net in the database, which layout
+        # may have buffered away from the register that drives it. It
+        # carries the same value, and the register's output keeps its
+        # released load.
+        if net in new.outputs:
+            nets[net] = ("port", net)
             return nets[net]
         source = register_of_output(net)
         if source:
