@@ -126,7 +126,7 @@ endif
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
-        lanes-check function ci signoff handoff clean FORCE \
+        lanes-check function ci ci-west signoff handoff clean FORCE \
         capture capture-before capture-gds capture-checks early-capture capture-unchanged \
         capture-unchanged-fails release-sums release-check release-check-fails ci-release ci-x8 clock-budget signoff-release signoff-x8
 
@@ -404,10 +404,11 @@ release-check-fails: tests/cases/release_setting_changed.sed
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Both levels side by side, each on CI_THREADS threads. Each side runs
-# to its end, and the target fails if either did.
+# Three sides at once, each on CI_THREADS threads: release 1.x with
+# release 1.2's ECO, release 1.2's function checks, and the derivative.
+# Each side runs to its end, and the target fails if any did.
 CI_THREADS ?= 4
-CI_SIDES   := ci-release ci-x8
+CI_SIDES   := ci-release ci-west ci-x8
 
 ci:
 	@mkdir -p build
@@ -425,9 +426,15 @@ ci:
 # Release 1.x: its function checks with the shared testbench, flow
 # through placement, equivalence, early sign-off of both
 # configurations, its placement check, and its inputs held to the sums
-# of release 1.1
+# of release 1.1; then release 1.1's database, release 1.2's ECO on it
+# and the sign-off command's equivalence of the ECO's netlist with the
+# resynthesized 1.2 RTL (ci-west-eco, tools/west.mk)
 ci-release: release-check release-check-fails function lanes-check place equivalence early early-capture \
-            check-floorplan check-floorplan-fails
+            check-floorplan check-floorplan-fails ci-west-eco
+
+# Release 1.2: the sign-off command's lock, design, bench, coverage and
+# mutant checks on its RTL with the testbench
+ci-west: west-function
 
 # The derivative: function checks, flow through placement, equivalence,
 # its early sign-off in every mode and its floorplan and scan check
@@ -438,23 +445,17 @@ ci-x8:
 # Sign-off
 # ------------------------------------------------------------------
 
-# From a clean checkout to GDS, the capture ECO on a copy of the
-# released database and its GDS, then the sign-off command on both
-# configurations side by side (release 1.0 and the capture ECO), and
-# the project's own checks of what it does not measure on both
-# layouts. Every step runs even when an earlier one fails, and the
-# target fails if any did. SIGNOFF_FLAGS and CAPTURE_SIGNOFF_FLAGS go
-# to the two runs: CAPTURE_SIGNOFF_FLAGS=--record renews the ECO's rows
-# of runs/signoff.csv, and the release 1.0 run compares its own.
-# Two runs that both record would write the file at once, so the
-# target refuses that.
-SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
-
+# make signoff signs off the current release of each level: release
+# 1.2 (signoff-west, tools/west.mk: release 1.1's database built as its
+# start with its inputs held to the release's sums, the ECO, the
+# sign-off command and the own checks) and the derivative (signoff-x8).
+# WEST_SIGNOFF_FLAGS and X8_SIGNOFF_FLAGS go to the two runs. Release
+# 1.0 and 1.1, which release 1.2 supersedes, stay runnable by
+# signoff-release.
+#
 # Both levels side by side where the machine has the memory for both,
-# else one after the other: release 1.x with its capture ECO, then the
-# derivative with X8_SIGNOFF_FLAGS. The derivative's run took about
-# 28 GB (run r18). Release 1.x's two runs are taken to need as much
-# again, which was not measured.
+# else one after the other. The derivative's run took about 28 GB (run
+# r18) and a release 1.x run up to 14.3 GB (run r27).
 SIGNOFF_PARALLEL_GB ?= 64
 
 signoff:
@@ -463,24 +464,32 @@ signoff:
 	available=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ "$$available" -ge $(SIGNOFF_PARALLEL_GB) ]; then \
 	    echo "signoff: $$available GB available, both levels side by side"; \
-	    for level in release x8; do \
+	    for level in west x8; do \
 	        { $(MAKE) signoff-$$level > build/signoff/level_$$level.log 2>&1; \
 	          echo $$? > build/signoff/level_$$level.rc; } & \
 	    done; \
 	    wait; \
-	    for level in release x8; do \
+	    for level in west x8; do \
 	        cat build/signoff/level_$$level.log; \
 	        [ "$$(cat build/signoff/level_$$level.rc)" = 0 ] || status=1; \
 	    done; \
 	else \
 	    echo "signoff: $$available GB available, under $(SIGNOFF_PARALLEL_GB), one level after the other"; \
-	    $(MAKE) signoff-release || status=1; \
+	    $(MAKE) signoff-west || status=1; \
 	    $(MAKE) signoff-x8 || status=1; \
 	fi; \
 	exit $$status
 
-# The derivative from a clean checkout to GDS, the sign-off command on
-# its configuration, and the own checks on its layout
+# Release 1.0 and 1.1 (superseded by release 1.2): from a clean
+# checkout to GDS, the capture ECO on a copy of the released database
+# and its GDS, then the sign-off command on both configurations side by
+# side, and the project's own checks on both layouts. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS and CAPTURE_SIGNOFF_FLAGS go to the two runs; two runs
+# that both record would write runs/signoff.csv at once, so the target
+# refuses that.
+SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
+
 signoff-x8:
 	@status=0; \
 	$(MAKE) LEVEL=x8 gds report || status=1; \
