@@ -282,41 +282,59 @@ proc only_load {inst} {
     return ""
 }
 
+# A new cell is placed once a cell that it connects stands placed, so
+# that the select's inverter follows the gates that it drives and the
+# buffer follows both; a cell with none placed after every pass is an
+# error, not a cell left at the origin
 proc start_places {cells} {
-    foreach inst $cells {
-        set register [only_load $inst]
-        if {$register ne ""} {
-            $inst setLocation {*}[$register getLocation]
-            $inst setPlacementStatus PLACED
-            continue
-        }
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
-                lassign [$other_inst getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                incr count
+    while {[llength $cells]} {
+        set waiting {}
+        foreach inst $cells {
+            set register [only_load $inst]
+            if {$register ne ""} {
+                $inst setLocation {*}[$register getLocation]
+                $inst setPlacementStatus PLACED
+                continue
             }
-        }
-        if {$count > 0} {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+                    lassign [$other_inst getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {$count == 0} {
+                lappend waiting $inst
+                continue
+            }
             $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
         }
-        $inst setPlacementStatus PLACED
+        if {[llength $waiting] == [llength $cells]} {
+            error "west: [llength $waiting] new cells connect no placed cell"
+        }
+        set cells $waiting
     }
 }
 
-# The buffers have no placed loads until their loads are placed
+# The gates that drive a register first, then the rest, each pass
+# taking the cells whose neighbours stand
 set cells [dict values $new_cells]
-set buffered [lmap inst $cells {expr {[string match west_eco_buf* [$inst getName]] ? $inst : [continue]}}]
-start_places [lmap inst $cells {expr {$inst in $buffered ? [continue] : $inst}}]
-start_places $buffered
+set first [lmap inst $cells {expr {[only_load $inst] ne "" ? $inst : [continue]}}]
+start_places $first
+start_places [lmap inst $cells {expr {$inst in $first ? [continue] : $inst}}]
+foreach inst $cells {
+    lassign [$inst getLocation] x y
+    puts [format "west: %s starts at %.2f %.2f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
 
 proc legalize {} {
     global place_padding
