@@ -159,7 +159,9 @@ west-handoff: $(WEST_DB) $(WEST_GDS)
 	$(MAKE) --no-print-directory handoff HANDOFF=$(WEST_HANDOFF) HANDOFF_WORK=$(WEST_BUILD)/handoff_work \
 	    ROUTED_IN=$(WEST_DB) GDS_IN=$(WEST_GDS)
 
-MODEL_TOLERANCE_PS ?= 10
+# The tolerance for a release that replaces another with the same pins
+# and budgets (integration notes, section 12)
+MODEL_TOLERANCE_PS ?= 50
 
 west-compare: west-handoff
 	$(MAKE) --no-print-directory handoff
@@ -182,6 +184,27 @@ compare-models-fails: $(HANDOFF)/$(DESIGN)_tt_025C_1v80.lib tests/cases/model_wo
 	    cat $(WEST_BUILD)/cases/word_late.txt; echo "compare_models passed a moved port"; exit 1; fi
 	@grep "^FAIL  frq_word\[9\]" $(WEST_BUILD)/cases/word_late.txt
 	@echo "compare_models refused the moved clock-to-output of frq_word[9]"
+
+# Pictures of the west interface area, release 1.1 and release 1.2:
+# the 21 registers, frq_valid's register and the patch's cells marked
+WEST_AREA     ?= 40 640 320 780
+WEST_PICTURES := doc/release_1_2/west_area_1.1.svg doc/release_1_2/west_area_1.2.svg
+WEST_MARKS    := --mark 'west_eco_*=\#d62728=cells of the patch' \
+                 --mark 'u_west_if.frq_word*=\#1f77b4=frequency-word registers' \
+                 --mark 'u_west_if.frq_channel*=\#17becf=channel registers' \
+                 --mark 'u_west_if.frq_valid*=\#2ca02c=frq_valid register (its D net is the select)'
+AREA_PICTURE   = python3 scripts/area_picture.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+                 --area $(WEST_AREA) $(WEST_MARKS)
+
+west-picture: $(WEST_PICTURES)
+
+doc/release_1_2/west_area_1.1.svg: $(ECO_DEF) scripts/area_picture.py
+	@mkdir -p $(@D)
+	$(AREA_PICTURE) --def $(ECO_DEF) --title "release 1.1" --output $@
+
+doc/release_1_2/west_area_1.2.svg: $(WEST_DEF) scripts/area_picture.py
+	@mkdir -p $(@D)
+	$(AREA_PICTURE) --def $(WEST_DEF) --title "release 1.2" --output $@
 
 # ------------------------------------------------------------------
 # Sign-off
