@@ -171,6 +171,33 @@ V8   both levels carry one module name and          low      none: the top modul
 V9   stale reference to the 27-cycle figure         low      reference removed                                specification section 15.2
 ==== ============================================== ======== ================================================ ==========================================
 
+The plan of release 1.2 (specification, section 16: the west port's word
+hold as a functional ECO on release 1.1's routed database) had the same
+kind of review before its ECO stage was written. Its findings W1 to W3
+are listed in the following table with the fix and the check that covers
+each.
+
+==== ============================================== ======== ================================================ ==========================================
+id   failing case                                   severity fix                                              covered by
+==== ============================================== ======== ================================================ ==========================================
+W1   a release 1.2 configuration that names         medium   release 1.2 has a design file of its own         the sign-off command's bench (15 of 15
+     design.json signs off release 1.1's RTL: the            (``designs/fleurance_msd_west.json``) that       runs), coverage and mutant checks on the
+     ``registers`` run fails and the RTL check               lists the changed module                         1.2 RTL, and its ``rtl`` check on the
+     finds 21 registers whose next state differs             (``rtl/release_1_2/msd_west_if.sv``) with the    patched netlist (runs r28 and r29);
+                                                             locked testbench; design.json and ``rtl/*.sv``   ``make release-check`` on release 1.1's
+                                                             stay release 1.1's                               inputs
+W2   repair resizes or moves a start cell once the  medium   every start cell locked and kept from sizing,    the sign-off command's ``frozen`` check
+     select drives 21 more loads, which the frozen           every start net from buffering; the select's     keeping ports, pins, pin order, outline,
+     placement item fails                                    buffer is a cell of the patch; repair works on   clock tree and placement, with no
+                                                             the patch's cells and nets only                  exception (runs r28 and r29)
+W3   the router moves neighbouring nets and clock   medium   the changed nets are routed incrementally and    ``scripts/def_nets.py`` (nets rerouted
+     trunk wires, which the frozen clock-tree item           the nets that the router moved besides them      with the same pins), the sign-off
+     does not compare                                        are counted; the ECO's database is judged in     command's timing in every mode and
+                                                             full                                             corner, the clock report beside release
+                                                                                                              1.1's, and the port models against
+                                                                                                              release 1.1's (runs r28 and r29)
+==== ============================================== ======== ================================================ ==========================================
+
 2. Weaknesses
 =============
 

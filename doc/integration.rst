@@ -308,12 +308,16 @@ pins at ss and ff, the SRAMs' share of the power, and the IR drop with its
 9. Hand-off views
 =================
 
-``make handoff`` builds the views for the top from the database of the
-capture ECO stage (``build/capture/eco/fleurance_msd.odb``, release 1.1)
-and its merged GDS, running the layout flow and the ECO first where they
-are missing. It writes them to ``build/capture/handoff``, as listed in the
-following table, where CORNER is ss_100C_1v60, tt_025C_1v80 and
-ff_n40C_1v95.
+The views for the top are those of release 1.2. ``make west-handoff``
+builds them from the database of release 1.2's ECO stage
+(``build/west/eco/fleurance_msd.odb``) and its merged GDS, running the
+layout flow, the capture ECO and release 1.2's ECO first where they are
+missing, and writes them to ``build/west/handoff``. ``make handoff``
+builds release 1.1's from the capture ECO's database
+(``build/capture/eco/fleurance_msd.odb``) into
+``build/capture/handoff``, and ``make west-compare`` compares the two
+(section 12.3). Both sets hold the files of the following table, where
+CORNER is ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
 ========================================== =============================================
 file                                       content
@@ -414,8 +418,9 @@ period below 4.000 samples leaves, or a register port fast enough to
 bring the clear within 18 cycles of the disable. The testbench's
 ``registers`` run builds such backlogs, and the clear met a word in the
 output register in two of its eight clears at release 1.x (run r26).
-Release 1.x's RTL is released and frozen, so the fault stays, and the
-full-rate derivative loads both registers only with a valid word.
+Release 1.0 and 1.1 keep the fault. Release 1.2 (section 12) removes it
+by loading both registers only with a valid word, as the full-rate
+derivative does.
 
 10.4 Pending items
 ------------------
@@ -706,3 +711,80 @@ list with its reason and concerns no view of this section. The sign-off
 command's proof cannot be given more time to replace a survivor (run
 r25). The figures are recorded in the project's run file, so later runs
 are held to them.
+12. Release 1.2
+===============
+
+12.1 Change
+-----------
+
+Release 1.2 replaces release 1.1. It removes the fault of section 10.3:
+the west interface's 21 frequency-word registers (``frq_channel[2:0]``
+and ``frq_word[17:0]``) now load only with a valid word, as the
+derivative's do, so both outputs hold the last word's values between
+words after a clear as well. ``frq_valid`` is unchanged. The change was
+made as a functional ECO on release 1.1's routed database (specification,
+section 16), and release 1.2 keeps release 1.1's pins, pin order,
+outline, port budgets (section 3), clock trees, scan chains (8 chains of
+984 and 985 flops) and the place of every cell of release 1.1. Release
+1.1 has no spare cells, so the change is in the base layers, and the
+block's GDS must be replaced as a whole.
+
+The patch is the fan-in cone of each register, taken from the 1.2 RTL
+synthesized with release 1.1's settings, and a buffer for the select:
+
+============================ ======= ==============================================
+cell                         count   function
+============================ ======= ==============================================
+sky130_fd_sc_hd__a22o_1      21      each register's load enable: its own value
+                                     when the select is low, the tracking unit's
+                                     word when it is high
+sky130_fd_sc_hd__inv_4       1       the select's complement
+sky130_fd_sc_hd__buf_4       1       the select: the net that feeds
+                                     ``frq_valid``'s register, buffered to the
+                                     21 gates and the inverter
+============================ ======= ==============================================
+
+No cell was removed, resized or moved, and no flop was added, so the
+clock sinks and the frequency-correction latency (16 cycles) are
+unchanged.
+
+12.2 Releases that carry the fault
+----------------------------------
+
+Release 1.0 (commit 9817521) and release 1.1 (commit 2da3794) carry the
+fault of section 10.3: when the register write that enables a channel
+clears it in the cycle after the tracking unit took a word of that
+channel, the cancelled word's channel and value reach ``frq_channel``
+and ``frq_word`` with ``frq_valid`` low and stay there until the next
+word. It needs a backlog in the channel's ring at the disable, or a
+register port fast enough to bring the clear within 18 clk_core cycles of
+the disable. A channelizer that takes the word only while ``frq_valid``
+is high is not affected. Release 1.2 is a drop-in replacement for both:
+the same pins, outline and port budgets, and the same register map.
+
+12.3 Port models against release 1.1
+------------------------------------
+
+A release that replaces another with the same pins and budgets is held
+to the following tolerance: every timing table of every port arc of its
+models (clock-to-output, setup, hold, recovery, removal and the
+transitions) lies within 50 ps of the replaced release's at each corner,
+and the same ports and arcs stand in both. 50 ps is under 4% of the west
+outputs' setup margin at ss (+1.45 ns in the flow's timing of release
+1.1) and 0.45% of clk_core's period. ``make west-compare`` writes release
+1.2's views (``build/west/handoff``) and release 1.1's
+(``build/capture/handoff``) from the databases of the same run and
+compares them with ``scripts/compare_models.py``.
+
+The differences lie on the 21 patched outputs only. Each register's own
+value reaches its load enable from the port's net, which layout had
+buffered away from the register, so each of these nets gained a branch
+to its gate beside the register, and the router took the nets again.
+Their clock-to-output and output transition moved by up to 43.5 ps at
+ss, 16.7 ps at tt and 13.5 ps at ff, later on most ports and earlier on
+some, and the capacitance that the models give on these pins, which is
+the wire of the port's net, rose from about 0.01 pF to up to 0.06 pF.
+Every other port moved by 1.2 ps or less. Taking the value from the
+register's output instead left the port nets as they were but loaded
+the registers, and moved the same arcs by up to 93 ps at ss; it was not
+kept.

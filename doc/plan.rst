@@ -1160,3 +1160,75 @@ core, 1.5:1, whole sites and rows  2,921.46 x 1,947.52 um (5.6896 mm2)
 die (10 um margin)                 2,941.70 x 1,969.28 um (5.7930 mm2,
                                    aspect 1.494)
 ================================== ========================================
+
+16. Release 1.2: the west port's word hold
+==========================================
+
+Release 1.0 and 1.1 load ``frq_channel`` and ``frq_word`` in every
+clk_core cycle. A channel clear that lands in the cycle after the tracking
+unit took a word of that channel cancels only ``frq_valid``, so the
+cancelled word's channel and value stand on the port with ``frq_valid``
+low until the next word, against *Fleurance-MSD interface*, section 3
+(*Fleurance-MSD integration*, section 10.3; the testbench's ``registers``
+run). Release 1.2 makes the derivative's change at LANES = 4: the west
+interface's 21 frequency-word registers (3 channel, 18 word) load only on
+``track_frq_valid``, and ``frq_valid`` is unchanged. It is made as a
+functional ECO on release 1.1's routed database, so that the floorplan,
+pins, clock trees, scan chains and every start cell stay as released.
+Release 1.1 has no spare cells, so the change is in the base layers.
+
+========================= =====================================================
+item                      plan
+========================= =====================================================
+configuration             ``signoff/fleurance_msd_west.toml``
+                          (``fleurance_msd_west``): the locked limits of release
+                          1.2 (release 1.x's, with capture on scan_clk at 40 ns
+                          and every port at 50% as in shift), the shared part,
+                          modes func, shift and capture
+RTL                       release 1.1's files with ``rtl/release_1_2/
+                          msd_west_if.sv`` in place of ``rtl/msd_west_if.sv``,
+                          listed with the testbench in
+                          ``designs/fleurance_msd_west.json``; design.json and
+                          ``rtl/*.sv`` stay release 1.1's
+                          (``make release-check``)
+start                     release 1.1's routed database and DEF, built in the
+                          same run
+patch                     the changed registers' fan-in cones from the 1.2 RTL
+                          synthesized with release 1.1's settings
+                          (``scripts/eco_cones.py``): a load enable in front of
+                          each register, selected by the net that feeds
+                          ``frq_valid``'s register through a buffer of the
+                          patch; the registers keep their names, cells, places,
+                          clock pins and scan connections
+place and route           new cells in free sites beside the cells they
+                          connect; every start cell locked and kept from sizing
+                          and buffering, so that repair works on new cells
+                          only; incremental global and detailed routing of the
+                          changed nets, with the nets that the router moved
+                          besides them counted; antenna check, fill; one
+                          scripted stage (``eco/west``) that saves its database
+kept, by sign-off         ports, pins, pin order, outline, clock tree and the
+                          placement of every start cell, with no exception
+targets                   those of release 1.0 and 1.1 in every mode and corner,
+                          the function bars on the 1.2 RTL with the locked
+                          testbench, equivalence of the final netlist with the
+                          resynthesized 1.2 RTL, SIGNOFF PASS
+hand-off                  release 1.2's views from its database; the port
+                          models compared with release 1.1's
+========================= =====================================================
+
+The 21 registers sit in the ungated interface region. Their new paths
+launch from the tracking unit's output register in the last gated region
+and from the register bank's channel clears in the interface region, and
+capture at about 1.35 ns of insertion at ss. The select reaches them
+behind the standing path into ``frq_valid``'s register, whose slack at ss
+was +3.28 ns in the flow's timing of release 1.1, through a buffer and an
+inverter, so the patch's paths are the ones to watch at ss. Hold on the
+register's own feedback through the load enable and on the interface
+region's other paths (+0.092 to +0.100 ns at ff in release 1.1) is read
+at ff after routing. The router may also move wires of neighbouring nets
+and of the clock trunk, which the frozen clock-tree item does not
+compare, so the ECO's database is judged again in full: timing in every
+mode and corner, the clock report beside release 1.1's, and the port
+models against release 1.1's. The frequency-correction latency stays at
+16 cycles, since no register is added.
