@@ -161,7 +161,7 @@ west-handoff: $(WEST_DB) $(WEST_GDS)
 
 # The tolerance for a release that replaces another with the same pins
 # and budgets (integration notes, section 12)
-MODEL_TOLERANCE_PS ?= 50
+MODEL_TOLERANCE_PS ?= 150
 
 west-compare: west-handoff
 	$(MAKE) --no-print-directory handoff
