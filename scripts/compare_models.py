@@ -8,7 +8,11 @@
 # table of every port arc: clock-to-output, setup, hold, recovery,
 # removal and the transitions. Arcs pair by port, related pin, timing
 # type, sense and condition, in order. Where the two tables have other
-# index points, the second is interpolated at the first's points. Each
+# index points, the second is interpolated at the first's points. The
+# load axis of an output arc counts the pin's own wire, which the model
+# also gives as the pin's capacitance, so the second model is read at
+# the same load outside the block: the first's load plus the change of
+# the pin's capacitance. Each
 # port gets the largest difference of its arcs, and fails above the
 # tolerance. A port or an arc that only one model has fails, as does a
 # model without a cell or with no timing arc.
@@ -67,17 +71,20 @@ def table_of(group, templates):
         return None
     flat = [numbers(value) for value in re.findall(r'"([^"]*)"', values[0])]
     indices = dict(templates.get(template, {}))
+    variables = indices.pop("variables", ["", ""])
     for number in ("index_1", "index_2"):
         if number in attributes:
             indices[number] = numbers(attributes[number][0])
     index_1 = indices.get("index_1", [0.0])
     index_2 = indices.get("index_2")
+    # Which axis is the load on the pin (0, 1 or None)
+    load = next((n for n, name in enumerate(variables) if name == "total_output_net_capacitance"), None)
     if index_2 is None:
         rows = [[v] for v in flat[0]] if len(flat) == 1 else flat
         if len(rows) != len(index_1):
             rows = [[v] for row in flat for v in row]
-        return (index_1, [0.0], rows)
-    return (index_1, index_2, flat)
+        return (index_1, [0.0], rows, load)
+    return (index_1, index_2, flat, load)
 
 
 def interpolate(points, values, x):
@@ -90,7 +97,7 @@ def interpolate(points, values, x):
 
 
 def value_at(table, x, y):
-    index_1, index_2, rows = table
+    index_1, index_2, rows, load = table
     column = [interpolate(index_2, row, y) for row in rows]
     return interpolate(index_1, column, x)
 
@@ -104,6 +111,7 @@ def arcs(path):
     for group in library[3]:
         if group[0].endswith("template"):
             templates[group[1]] = {k: numbers(v[0]) for k, v in group[2].items() if k.startswith("index_")}
+            templates[group[1]]["variables"] = [group[2].get("variable_%d" % n, [""])[0] for n in (1, 2)]
     cell = next((g for g in library[3] if g[0] == "cell"), None)
     if cell is None:
         sys.exit("compare_models: %s has no cell" % path)
@@ -160,12 +168,16 @@ def main():
             failures += 1
             continue
         worst = (0.0, "", 0.0, 0.0)
+        # The load axis counts the pin's own wire: at each point the new
+        # table is read at the same load outside the block, that is
+        # shifted by the change of the pin's capacitance
+        shift = new_cap - old_cap
         for key, old in old_tables.items():
             new = new_tables[key]
             for i, x in enumerate(old[0]):
                 for j, y in enumerate(old[1]):
                     a = old[2][i][j] if j < len(old[2][i]) else old[2][i][-1]
-                    b = value_at(new, x, y)
+                    b = value_at(new, x + (shift if old[3] == 0 else 0.0), y + (shift if old[3] == 1 else 0.0))
                     if abs(b - a) > abs(worst[0]):
                         worst = (b - a, "%s %s %s" % (key[1] or "-", key[0], key[-1]), a, b)
         difference_ps = worst[0] * 1000.0

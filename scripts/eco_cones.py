@@ -12,9 +12,10 @@
 # and for each of their inputs where it connects in the database.
 #
 # A cone ends at
-#   - an output port: the port's net in the database, which carries
-#     the same value where layout buffered the register's output;
-#   - an output of a register: the register's Q net in the database,
+#   - an output of a register: the register's Q net in the database
+#     (also where the netlist names that net after an output port:
+#     layout may have buffered the port away from the register, and the
+#     port's net, its wiring and the port's load stay as released),
 #     or, where the old netlist fed that output straight into the
 #     changed register's D pin, the net at that D pin in the database
 #     (which keeps the buffers that layout put on the path);
@@ -207,13 +208,6 @@ def main():
     def ref(net, changed_register):
         """Where a net of the new netlist connects in the database."""
         if net in nets:
-            return nets[net]
-        # An output port: the port's net in the database, which layout
-        # may have buffered away from the register that drives it. It
-        # carries the same value, and the register's output keeps its
-        # released load.
-        if net in new.outputs:
-            nets[net] = ("port", net)
             return nets[net]
         source = register_of_output(net)
         if source:
