@@ -49,16 +49,16 @@ fleurance_msd_west,die_area_um2,4.84055e+06
 fleurance_msd_west,die_aspect,1.49294
 fleurance_msd_west,excepted_endpoints,378
 fleurance_msd_west,exceptions,20
-fleurance_msd_west,hold_slack_ns,0.091627
+fleurance_msd_west,hold_slack_ns,0.091712
 fleurance_msd_west,lane_cycles_per_symbol,32
 fleurance_msd_west,max_delays_ns,71.111
 fleurance_msd_west,metric_lanes,4
 fleurance_msd_west,period_ns,11.111
-fleurance_msd_west,power_mw,124.655
-fleurance_msd_west,setup_slack_ns,0.502244
+fleurance_msd_west,power_mw,124.651
+fleurance_msd_west,setup_slack_ns,0.503468
 fleurance_msd_west,synth_cells,55068
 fleurance_msd_west,timed_endpoints,69289
-fleurance_msd_west,wire_length_um,3.22502e+06
+fleurance_msd_west,wire_length_um,3.22151e+06
 fleurance_msd_x8,bench_cycles_per_symbol,4
 fleurance_msd_x8,bench_decision_feedback_cycles,4
 fleurance_msd_x8,bench_frequency_latency_cycles,13
