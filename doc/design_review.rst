@@ -232,10 +232,12 @@ old session still leave takes samples through the enable's handshake,
 and the new session's first sample fixes the cycle of the clear, after
 which an old word fails (run r26). The pipes run also found the west port's
 channel and word changing between words after a clear, which the
-derivative's own west interface fixes (msd_west_if_x8). Release 1.x's
-shared msd_west_if loads the same registers on every cycle, and the
+derivative's own west interface fixes (msd_west_if_x8). Release 1.0 and
+1.1's shared msd_west_if loads the same registers on every cycle, and the
 registers run shows the fault there (run r26, *Fleurance-MSD
-integration*, section 10.3), where it stands in ``signoff/pending``. Six
+integration*, section 10.3), where it stands in ``signoff/pending``;
+release 1.2 removes it with the west interface of ``rtl/release_1_2``
+(runs r28 and r29). Six
 mutants of the derivative's draw survive or are set aside and none
 changes what the interface defines (``signoff/pending``).
 The derivative's assertions start at the first reset. From a random

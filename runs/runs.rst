@@ -48,6 +48,10 @@ r26   6c7f063   simulation     4     n/m     n/m      n/m      n/m      n/m     
 r26   6c7f063   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   clear window checked, queues run
 r27   fe0671d   sign-off       4     82,884  +0.504   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, testbench open
 r27   fe0671d   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
+r28   414d0b5   ECO            4     82,907  +0.502   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2 (port-net form)
+r28   17622be   ECO            4     82,907  +0.503   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2
+r29   17622be   sign-off       4     82,907  +0.503   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2 signed off
+r29   17622be   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -112,3 +116,9 @@ placement count placed standard cells without taps and macros.
 * ``r27_release_2_0.rst``: release 2.0's ``make signoff`` from a clone,
   both levels, the recorded latency figure of release 1.x, the hand-off
   views and the release commit.
+* ``r28_release_1_2_eco.rst``: release 1.2's ECO on release 1.1's
+  database: the patch, the nets that the router touched, timing before
+  and after, the trials, the own checks, the views against release
+  1.1's and the sign-off runs in the working checkout.
+* ``r29_release_1_2.rst``: release 1.2's ``make signoff`` from a clone,
+  release 1.2 and the derivative, and the release commit.
