@@ -69,11 +69,19 @@ SCAN_NETLIST ?= $(FINAL_V)
 SCAN_CUT     := $(CHECKS_DIR)/scan_cut/$(DESIGN).v
 
 # $(1) netlist, $(2) log. Every scan flop of the netlist must sit on
-# one of the chains.
+# one of the chains, but the spare flops of release 1.3: they carry the
+# spare plan's name prefix (eco/spares/plan.toml), have their clock
+# tied low and are on no chain by rule, so they are counted apart. Any
+# other scan flop outside a chain still makes the chains' total differ
+# from the count.
+SPARE_PREFIX ?= spare_
+SCAN_FLOP    := ^ *sky130_fd_sc_hd__s\(e\)\{0,1\}df[^ ]*
 SCAN_SHIFT = mkdir -p $(dir $(2)) && \
+    spare_flops=$$(grep -c '$(SCAN_FLOP) $(SPARE_PREFIX)' $(1)); \
+    echo "scan_shift: $$spare_flops spare flops ($(SPARE_PREFIX)*) counted apart, on no chain by rule" > $(2); \
     $(SIMULATOR) sim --top scan_shift_tb --threads $(THREADS) \
     tests/scan_shift_tb.sv $(1) sim/*.v -nospecify $(CELL_SIM) \
-    +scan_flops=$$(grep -c '^ *sky130_fd_sc_hd__s\(e\)\{0,1\}df' $(1)) > $(2) 2>&1
+    +scan_flops=$$(grep '$(SCAN_FLOP) ' $(1) | grep -vc '$(SCAN_FLOP) $(SPARE_PREFIX)') >> $(2) 2>&1
 
 scan-shift: $(SCAN_NETLIST)
 	@$(call SCAN_SHIFT,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift/shift.log); status=$$?; \
