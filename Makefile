@@ -230,6 +230,7 @@ include tools/correlate.mk
 include tools/eco.mk
 ifeq ($(LEVEL),)
 include tools/west.mk
+include tools/spares.mk
 endif
 ifneq ($(LEVEL),)
 include tools/levels.mk
@@ -405,7 +406,8 @@ release-check-fails: tests/cases/release_setting_changed.sed
 # ------------------------------------------------------------------
 
 # Three sides at once, each on CI_THREADS threads: release 1.x with
-# release 1.2's ECO, release 1.2's function checks, and the derivative.
+# release 1.2's ECO and release 1.3's spares, release 1.2's function
+# checks (release 1.3's RTL is release 1.2's), and the derivative.
 # Each side runs to its end, and the target fails if any did.
 CI_THREADS ?= 4
 CI_SIDES   := ci-release ci-west ci-x8
@@ -428,9 +430,13 @@ ci:
 # configurations, its placement check, and its inputs held to the sums
 # of release 1.1; then release 1.1's database, release 1.2's ECO on it
 # and the sign-off command's equivalence of the ECO's netlist with the
-# resynthesized 1.2 RTL (ci-west-eco, tools/west.mk)
+# resynthesized 1.2 RTL (ci-west-eco, tools/west.mk); then release
+# 1.3's spare stage on release 1.2's database, the spare check and its
+# refusal of a bad layout, the scan rule's refusal of a flop outside
+# the chains, and the equivalence of release 1.3's netlist
+# (ci-spares-eco, tools/spares.mk)
 ci-release: release-check release-check-fails function lanes-check place equivalence early early-capture \
-            check-floorplan check-floorplan-fails ci-west-eco
+            check-floorplan check-floorplan-fails ci-west-eco ci-spares-eco
 
 # Release 1.2: the sign-off command's lock, design, bench, coverage and
 # mutant checks on its RTL with the testbench
@@ -446,12 +452,13 @@ ci-x8:
 # ------------------------------------------------------------------
 
 # make signoff signs off the current release of each level: release
-# 1.2 (signoff-west, tools/west.mk: release 1.1's database built as its
-# start with its inputs held to the release's sums, the ECO, the
-# sign-off command and the own checks) and the derivative (signoff-x8).
-# WEST_SIGNOFF_FLAGS and X8_SIGNOFF_FLAGS go to the two runs. Release
-# 1.0 and 1.1, which release 1.2 supersedes, stay runnable by
-# signoff-release.
+# 1.3 (signoff-spares, tools/spares.mk: release 1.1's database built
+# with its inputs held to the release's sums, release 1.2's ECO on it
+# as the spare stage's start, the spare stage, the sign-off command and
+# the own checks) and the derivative (signoff-x8). SPARES_SIGNOFF_FLAGS
+# and X8_SIGNOFF_FLAGS go to the two runs. Release 1.2, which release
+# 1.3 supersedes, stays runnable by signoff-west, and release 1.0 and
+# 1.1 by signoff-release.
 #
 # Both levels side by side where the machine has the memory for both,
 # else one after the other. The derivative's run took about 28 GB (run
@@ -464,18 +471,18 @@ signoff:
 	available=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ "$$available" -ge $(SIGNOFF_PARALLEL_GB) ]; then \
 	    echo "signoff: $$available GB available, both levels side by side"; \
-	    for level in west x8; do \
+	    for level in spares x8; do \
 	        { $(MAKE) signoff-$$level > build/signoff/level_$$level.log 2>&1; \
 	          echo $$? > build/signoff/level_$$level.rc; } & \
 	    done; \
 	    wait; \
-	    for level in west x8; do \
+	    for level in spares x8; do \
 	        cat build/signoff/level_$$level.log; \
 	        [ "$$(cat build/signoff/level_$$level.rc)" = 0 ] || status=1; \
 	    done; \
 	else \
 	    echo "signoff: $$available GB available, under $(SIGNOFF_PARALLEL_GB), one level after the other"; \
-	    $(MAKE) signoff-west || status=1; \
+	    $(MAKE) signoff-spares || status=1; \
 	    $(MAKE) signoff-x8 || status=1; \
 	fi; \
 	exit $$status
