@@ -12,6 +12,7 @@
 SPARES_BUILD := build/spares
 SPARES_PLAN  := eco/spares/plan.toml
 SPARES_TCL   := $(SPARES_BUILD)/plan/plan.tcl
+SPARES_PROTECT := $(SPARES_BUILD)/plan/protected.tcl
 SPARES_START := $(SPARES_BUILD)/start
 SPARES_SUMS  := $(SPARES_BUILD)/sums
 SPARES_DB    := $(SPARES_BUILD)/eco/$(DESIGN).odb
@@ -35,13 +36,35 @@ $(SPARES_TCL): $(SPARES_PLAN) scripts/spare_plan.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_plan.py $(SPARES_PLAN) --output $@
 
+# The nets of the worst paths through each port and of each path group
+# in func, from release 1.2's database, and their met1 wiring with that
+# of every clock net, which the spares keep clear of
+SPARES_PATH_NETS := $(SPARES_BUILD)/plan/path_nets.txt
+
+$(SPARES_SUMS)/paths.sum: $(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef \
+                          $(LATE_STAGE) eco/spares/paths.tcl FORCE
+	$(call content_sum,)
+
+$(SPARES_PATH_NETS): $(SPARES_SUMS)/paths.sum
+	@mkdir -p $(@D)
+	PATH_NETS=$@ ECO_START=$(SPARES_START)/$(DESIGN).odb \
+	ECO_SPEF_SLOW=$(SPARES_START)/slow.spef ECO_SPEF_FAST=$(SPARES_START)/fast.spef \
+	    $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(@D)/paths.log eco/spares/paths.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(@D)/paths.log; exit 1; }
+	@grep -h "^paths:" $(@D)/paths.log
+
+$(SPARES_PROTECT): $(WEST_DEF) $(SPARES_PATH_NETS) scripts/protect_wires.py
+	@mkdir -p $(@D)
+	python3 scripts/protect_wires.py --def $(WEST_DEF) --nets $(SPARES_PATH_NETS) --output $@
+
 # Release 1.2's final database and parasitics, copied
 $(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef &: $(WEST_DB) $(WEST_SPEF)
 	@mkdir -p $(SPARES_START)
 	cp $(WEST_DB) $(WEST_BUILD)/eco/slow.spef $(WEST_BUILD)/eco/fast.spef $(SPARES_START)/
 
 $(SPARES_SUMS)/spares.sum: $(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef \
-                           $(SPARES_TCL) $(LATE_STAGE) $(CAPTURE_SDC) $(RULES_SLOW) $(RULES_FAST) \
+                           $(SPARES_TCL) $(SPARES_PROTECT) $(LATE_STAGE) $(CAPTURE_SDC) $(RULES_SLOW) $(RULES_FAST) \
                            eco/spares/spares.tcl eco/spares/keep.tcl eco/spares/figures.tcl \
                            eco/west/figures.tcl eco/capture_mode.tcl FORCE
 	$(call content_sum,)
@@ -49,7 +72,7 @@ $(SPARES_SUMS)/spares.sum: $(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.sp
 $(SPARES_DB) $(SPARES_DEF) $(SPARES_V) $(SPARES_SPEF) $(SPARES_GROUPS) &: $(SPARES_SUMS)/spares.sum
 	@mkdir -p $(SPARES_BUILD)/eco
 	STAGE_DIR=$(SPARES_BUILD)/eco WEST_DIR=$(CURDIR)/eco/west SPARES_DIR=$(CURDIR)/eco/spares \
-	SPARE_PLAN=$(SPARES_TCL) ECO_START=$(SPARES_START)/$(DESIGN).odb \
+	SPARE_PLAN=$(SPARES_TCL) SPARE_PROTECT=$(SPARES_PROTECT) ECO_START=$(SPARES_START)/$(DESIGN).odb \
 	ECO_SPEF_SLOW=$(SPARES_START)/slow.spef ECO_SPEF_FAST=$(SPARES_START)/fast.spef \
 	    $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS) \
 	    -log $(SPARES_BUILD)/eco/spares.log eco/spares/spares.tcl > /dev/null 2>&1 \
@@ -88,16 +111,16 @@ $(SPARE_BUDGET_RST): scripts/spare_budget.py $(SLOW_LIB) $(FAST_LIB)
 	    --rst $@; test -s $@
 
 SPARE_CHECK = python3 scripts/spare_check.py --plan $(SPARES_PLAN) --lef $(CELL_LEF) \
-              $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+              $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --protected $(SPARES_PROTECT)
 
-spare-check: $(SPARES_DEF) $(SPARES_GROUPS) $(SRAM_LEFS)
+spare-check: $(SPARES_DEF) $(SPARES_GROUPS) $(SRAM_LEFS) $(SPARES_PROTECT)
 	$(SPARE_CHECK) --def $(SPARES_DEF) --groups $(SPARES_GROUPS)
 
 # A DEF with one spare input cut from its tie, one spare output put on
 # a net, and a group's NAND gates taken out must be refused on each
 SPARE_CASE := $(SPARES_BUILD)/cases
 
-spare-check-fails: $(SPARES_DEF) $(SPARES_GROUPS) $(SRAM_LEFS) tests/cases/spare_tie_cut.sed
+spare-check-fails: $(SPARES_DEF) $(SPARES_GROUPS) $(SRAM_LEFS) $(SPARES_PROTECT) tests/cases/spare_tie_cut.sed
 	@mkdir -p $(SPARE_CASE)
 	sed -f tests/cases/spare_tie_cut.sed $(SPARES_DEF) > $(SPARE_CASE)/spare_tie_cut.def
 	@if cmp -s $(SPARES_DEF) $(SPARE_CASE)/spare_tie_cut.def; then echo "spare_tie_cut.sed changed nothing"; exit 1; fi
