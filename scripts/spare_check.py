@@ -25,6 +25,8 @@ the stage left it). Items, each PASS or FAIL:
              plan's reach (Manhattan, cell centres); the kinds that the
              plan leaves out of the cover and the groups' spread are
              reported
+  clear      no spare or tie cell lies under the wiring that the plan
+             keeps clear (the spans that scripts/protect_wires.py wrote)
   capacity   for each edge, a distinct spare of the select kind within
              that distance of every output register (a matching), and
              an inverter and a buffer of the plan's kinds within it of
@@ -255,6 +257,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--groups", required=True, help="group report of the spare stage")
+    parser.add_argument("--protected", required=True,
+                        help="rows and x spans of the start's wiring that the spares keep clear of "
+                             "(scripts/protect_wires.py)")
     arguments = parser.parse_args()
 
     with open(arguments.plan, "rb") as source:
@@ -521,6 +526,25 @@ def main():
             utilization, capacity["utilization_min"], capacity["utilization_max"]))
     passes["utilization"] = "%.2f%% of the core (%.0f um2 of cells, taps and SRAMs)" % (utilization, area)
 
+    # ---------------- clear ----------------
+    text = open(arguments.protected).read()
+    spans = {}
+    for row, values in re.findall(r"^(\d+) \{([^}]*)\}", text, re.M):
+        numbers = [int(value) for value in values.split()]
+        spans[int(row)] = [(numbers[i] / units, numbers[i + 1] / units) for i in range(0, len(numbers), 2)]
+    if not spans:
+        raise SystemExit("spare_check: %s holds no spans" % arguments.protected)
+    for name in sorted(spares):
+        master, x, y, orient = components[name]
+        width = macros[master]["size"][0]
+        for x0, x1 in spans.get(int(round(y * units)), ()):
+            if x < x1 and x + width > x0:
+                failures["clear"].append("%s lies under wiring that it must keep clear of (%.2f to %.2f um)"
+                                         % (name, x0, x1))
+                break
+    passes["clear"] = "no spare or tie cell under the %d spans of kept wiring in %d rows" % (
+        sum(len(value) for value in spans.values()), len(spans))
+
     # ---------------- report ----------------
     print("spare_check: counts by region and kind")
     all_kinds = sorted({kind for counts in kinds_of_region.values() for kind in counts})
@@ -530,7 +554,7 @@ def main():
         print("spare_check: %-10s %s" % (region, " ".join("%7d" % kinds_of_region[region][kind]
                                                             for kind in all_kinds)))
     status = 0
-    for item in ("groups", "regions", "ties", "outputs", "prefix", "distance", "capacity", "utilization"):
+    for item in ("groups", "regions", "ties", "outputs", "prefix", "distance", "clear", "capacity", "utilization"):
         if failures[item]:
             status = 1
             print("spare_check: FAIL %s" % item)

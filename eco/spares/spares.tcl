@@ -497,7 +497,8 @@ puts "spares: dont_touch on $kept_cells spare and tie cells and $kept_nets tie n
 # ------------------------------------------------------------------
 
 # Each group's cells go, largest first, into the free sites nearest to
-# its point, every start cell locked: free runs of sites are found row
+# its point that lie under no met1 wire of the start, every start cell
+# locked: free runs of sites are found row
 # by row in a window round the point, and each cell takes the place in
 # them nearest to the point, in the row's orientation. A tie cell keeps
 # a site free on each side, which gets plain fill as in the flow's own
@@ -518,6 +519,19 @@ foreach inst [$block getInsts] {
         dict lappend occupied $y [list [$box xMin] [$box xMax]]
     }
 }
+
+# The start's met1 wiring and the vias that land on met1, from
+# scripts/protect_wires.py: no spare goes under another net's wire,
+# where the router would have to move that net to reach the spare
+source $::env(SPARE_PROTECT)
+set protected 0
+dict for {y spans} $protected_rows {
+    foreach {x0 x1} $spans {
+        dict lappend occupied $y [list $x0 $x1]
+        incr protected
+    }
+}
+puts "spares: $protected spans of existing met1 wiring in [dict size $protected_rows] rows kept free of spares"
 
 # Free runs of sites of the row at y between x0 and x1
 proc free_runs {y x0 x1} {
@@ -617,7 +631,8 @@ foreach group $groups {
 # groups leave cells uncovered (at the band's edges and where dense
 # logic pushed a group's cells away), an edge group goes to the mean
 # place of the uncovered cells within half a pitch of each other, in
-# up to three rounds.
+# up to three rounds. The logic cells' places are taken to 5 um, so the
+# stage holds them to the reach less 5 um.
 
 set cover_places {}
 foreach inst [$block getInsts] {
@@ -651,7 +666,7 @@ proc uncovered {} {
                 if {![dict exists $buckets [list $i $j]]} continue
                 foreach spare [dict get $buckets [list $i $j]] {
                     lassign $spare master sx sy
-                    if {abs($sx - $x) + abs($sy - $y) <= $spare_reach} {
+                    if {abs($sx - $x) + abs($sy - $y) <= $spare_reach - 5.0} {
                         dict set found $master 1
                     }
                 }
