@@ -47,6 +47,13 @@ halo_um = 10.0
 # groups (standard groups at the mean place of the uncovered cells).
 reach_um = 100.0
 
+# Wiring kept clear: no spare or tie cell lies under a met1 wire, or a
+# via to met1, of a net on the worst path through any port, on one of
+# the 50 worst setup or hold paths of any path group, or of a clock net
+# (eco/spares/paths.tcl, scripts/protect_wires.py). The router would
+# have to move such a net to reach the spare's pins, and the hand-off
+# models and the block's worst paths would move with it.
+
 # Kinds that the cover leaves out: the spare flop needs a free run of
 # 11.5 um, which dense logic may not have near its point. Its distance
 # is reported; a change that needs new state also needs a clock leaf
