@@ -25,7 +25,10 @@ input, and so rebuilt release 1.0 from the 1.2 RTL; the check now runs the
 reset simulation by a rule of its own, and no file of release 1.1's build
 takes the 1.2 RTL. The 1.2 RTL was
 synthesized with release 1.1's script, libraries, constraints, LANES = 4
-and seed in 11 seconds: 55,075 cells, 7,876 registers, as release 1.1's.
+and seed in 11 seconds: 55,075 cells by the synthesis log's count, which
+includes the 7 SRAMs (55,068 standard cells by the sign-off command's
+count, run r29; release 1.1's netlist: 55,971 and 55,964), and 7,876
+registers, as release 1.1's.
 Synthesis names the 21 registers ``$_DFFE_PP0P_`` where release 1.1's
 netlist and database have ``$_DFF_PP0_``; they pair by the name without
 that suffix, and keep the database's names.

@@ -52,10 +52,15 @@ r28   414d0b5   ECO            4     82,907  +0.502   0.000    +0.092   0       
 r28   17622be   ECO            4     82,907  +0.503   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2
 r29   17622be   sign-off       4     82,907  +0.503   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2 signed off
 r29   17622be   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
+r30   39fa938   sign-off       4     86,914  +0.503   0.000    +0.092   0        0     46.94% of 4.746 mm2 core, release 1.3 spares, recorded
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
-placement count placed standard cells without taps and macros.
+placement count placed standard cells without taps and macros. Where a
+synthesized count is given elsewhere, it is the sign-off command's
+(standard cells of ``files.synth``, SRAMs not counted: 55,964 for
+release 1.0's netlist, 55,068 for release 1.2's) unless it is said to be
+the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
 
 2. Records
 ==========
@@ -122,3 +127,7 @@ placement count placed standard cells without taps and macros.
   1.1's and the sign-off runs in the working checkout.
 * ``r29_release_1_2.rst``: release 1.2's ``make signoff`` from a clone,
   release 1.2 and the derivative, and the release commit.
+* ``r30_release_1_3_spares.rst``: release 1.3's spare stage on release
+  1.2's database: the budget, the stage form by form, the wiring that
+  the spares keep clear of, the own checks, the views against release
+  1.2's and the recording sign-off run in the working checkout.

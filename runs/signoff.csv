@@ -39,6 +39,26 @@ fleurance_msd_capture,setup_slack_ns,0.503518
 fleurance_msd_capture,synth_cells,55964
 fleurance_msd_capture,timed_endpoints,69289
 fleurance_msd_capture,wire_length_um,3.22051e+06
+fleurance_msd_spares,bench_cycles_per_symbol,8
+fleurance_msd_spares,bench_decision_feedback_cycles,8
+fleurance_msd_spares,bench_frequency_latency_cycles,16
+fleurance_msd_spares,bench_lanes,4
+fleurance_msd_spares,cell_area_um2,825875
+fleurance_msd_spares,core_area_um2,4.74605e+06
+fleurance_msd_spares,die_area_um2,4.84055e+06
+fleurance_msd_spares,die_aspect,1.49294
+fleurance_msd_spares,excepted_endpoints,378
+fleurance_msd_spares,exceptions,20
+fleurance_msd_spares,hold_slack_ns,0.092068
+fleurance_msd_spares,lane_cycles_per_symbol,32
+fleurance_msd_spares,max_delays_ns,71.111
+fleurance_msd_spares,metric_lanes,4
+fleurance_msd_spares,period_ns,11.111
+fleurance_msd_spares,power_mw,124.686
+fleurance_msd_spares,setup_slack_ns,0.502918
+fleurance_msd_spares,synth_cells,55068
+fleurance_msd_spares,timed_endpoints,69289
+fleurance_msd_spares,wire_length_um,3.24768e+06
 fleurance_msd_west,bench_cycles_per_symbol,8
 fleurance_msd_west,bench_decision_feedback_cycles,8
 fleurance_msd_west,bench_frequency_latency_cycles,16
