@@ -198,6 +198,42 @@ W3   the router moves neighbouring nets and clock   medium   the changed nets ar
                                                                                                               release 1.1's (runs r28 and r29)
 ==== ============================================== ======== ================================================ ==========================================
 
+The plan of release 1.3 (specification, section 17: spare cells and
+their tie cells on release 1.2's routed database) had the same kind of
+review before its spare stage was written. Its findings are listed in
+the following table with the fix and the check that covers each. They
+keep the names S1 to S5 that the review gave them; the second review's
+S1 to S5 above are other findings.
+
+==== ============================================== ======== ================================================ ==========================================
+id   failing case                                   severity fix                                              covered by
+==== ============================================== ======== ================================================ ==========================================
+S1   the spare flops fail the ``[frozen]``          medium   the spare flops are named under ``except``       the sign-off command's ``frozen`` check
+     clock-tree item: it counts every cell with a            (``spare_*_sdfrtp_1_*``) with a reason, and      of ``fleurance_msd_spares``: 7 of 7
+     clock pin, whatever drives it, so each spare            nothing else is                                  items, the one entry matching the 230
+     flop shows as an added cell of the tree                                                                  spare flops (run r30)
+S2   the later change's ``layers`` named met1 to    medium   ``layers`` names what must not change (li1,      the procedure in the integration notes,
+     met4, which the check compares and fails on             mcon, via4, met5) and leaves met1 to met4        section 13.4, read against the sign-off
+     at the first new wire, while li1, mcon, via4            free                                             command's documentation of ``frozen``;
+     and met5 went unchecked                                                                                  not exercised at this release
+S3   an ``except`` for the spares used matches      medium   the spares used go in the change's notes;        as S2
+     nothing, since ``base_layers`` compares                 ``except`` holds only what changes, such as a
+     master and place, which a used spare keeps,             used spare flop's new clock sink
+     and an unmatched ``except`` fails the check
+S4   60 to 80 groups put a fix point about 330 um   medium   a detour budget derived first from the slow      ``scripts/spare_check.py``: every logic
+     of wire from its spare, a detour of 0.6 to              Liberty (specification, section 17.1); the       cell has each combinational kind within
+     0.8 ns against the block's +0.2 ns paths, and           pitch is 100 um, rows shifted half a pitch       100 um (96.2 um at worst), the select
+     one cell of a kind per group scatters a                 (75 um worst distance), the commonest kinds      kind matched to every output register,
+     ten-gate change                                         two to a group, the paths that a spare fix can   utilization 46.94% within 46% +-1 (run
+                                                             serve stated; the estimate of 0.5 ns at 100 um   r30)
+                                                             did not hold against the Liberty, and the
+                                                             specification says so
+S5   no spare supplies hold delay: a new path from  medium   one dlygate4sd3_1 in every group and two in the  ``scripts/spare_check.py``: counts by
+     the interface region into a gated region               37 groups of G1 to G4 within 200 um of the       kind and region, hold groups only in G1
+     misses hold by about 0.4 ns at ff, in shift            interface region's flops (at least 0.39 ns at    to G4 (run r30)
+     too, and buf_4 gives 0.05 ns                            ff each)
+==== ============================================== ======== ================================================ ==========================================
+
 2. Weaknesses
 =============
 

@@ -308,15 +308,19 @@ pins at ss and ff, the SRAMs' share of the power, and the IR drop with its
 9. Hand-off views
 =================
 
-The views for the top are those of release 1.2. ``make west-handoff``
-builds them from the database of release 1.2's ECO stage
-(``build/west/eco/fleurance_msd.odb``) and its merged GDS, running the
-layout flow, the capture ECO and release 1.2's ECO first where they are
-missing, and writes them to ``build/west/handoff``. ``make handoff``
-builds release 1.1's from the capture ECO's database
+The views for the top are those of release 1.3. ``make spares-handoff``
+builds them from the database of release 1.3's spare stage
+(``build/spares/eco/fleurance_msd.odb``) and its merged GDS, running the
+layout flow, the capture ECO, release 1.2's ECO and the spare stage
+first where they are missing, and writes them to
+``build/spares/handoff``; ``make spares-compare`` compares their models
+with release 1.2's (section 13.3). ``make west-handoff`` builds release
+1.2's from the database of release 1.2's ECO stage
+(``build/west/eco/fleurance_msd.odb``) into ``build/west/handoff``,
+``make handoff`` builds release 1.1's from the capture ECO's database
 (``build/capture/eco/fleurance_msd.odb``) into
-``build/capture/handoff``, and ``make west-compare`` compares the two
-(section 12.3). Both sets hold the files of the following table, where
+``build/capture/handoff``, and ``make west-compare`` compares those two
+(section 12.3). Every set holds the files of the following table, where
 CORNER is ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
 ========================================== =============================================
@@ -809,3 +813,126 @@ final netlist with the resynthesized 1.2 RTL, the RTL check, timing in
 func, shift and capture at ss, tt and ff, DRC, LVS, and the frozen check
 (23 cells added, none removed, resized or moved, no exception). The
 port budgets of section 3 hold as in release 1.1.
+
+13. Release 1.3
+===============
+
+13.1 Change
+-----------
+
+Release 1.3 replaces release 1.2. It adds spare cells and their tie
+cells to release 1.2's routed database, as the last base-layer change
+before tape-out, so that a later fix of a few gates can be made in metal
+(met1 to met4 and their vias) without a new base-layer set. Nothing else
+changes: the RTL, the register map, the pins, pin order, outline, port
+budgets (section 3), clock trees, scan chains (8 chains of 984 and 985
+flops) and the place, cell and size of every cell of release 1.2. The
+function is release 1.2's, with the west port's word hold (section 12).
+
+The spare plan is *Fleurance-MSD specification*, section 17. In release
+1.3's layout (run r30) there are 230 groups, each with one tie cell
+(conb_1), 3,777 spares and 230 tie cells in all, 31,112 um2, which take
+utilization from 46.28% to 46.94%:
+
+============== ====== ==================================================================
+kind of group  groups content
+============== ====== ==================================================================
+grid           121    the standard group: a22o_1 x2, inv_4, buf_4, buf_2 x2,
+                      nand2_1 x2, nor2_1 x2, a21oi_1, o21ai_1, mux2_1, xor2_1,
+                      dlygate4sd3_1, sdfrtp_1 (17 spares)
+hold           37     the standard group and a second dlygate4sd3_1, at grid points of
+                      G1 to G4 within 200 um of the interface region's flops
+port           10     the standard group and six more a22o_1: 3 beside the west
+                      output registers, 2 beside the east, 5 beside the south
+edge           62     the standard group, where the grid left logic cells without a
+                      kind within 100 um (the band's edges and dense logic)
+============== ====== ==================================================================
+
+By clock region: G1 39 groups, G2 59, G3 61, G4 26, the interface
+region 24, clk_cfg 18, clk_fs 3. The picture
+``doc/release_1_3/spares.svg`` shows them over the block.
+
+13.2 Using the spares
+---------------------
+
+Every logic cell of the band outside the SRAM keep-outs has a spare of
+each combinational kind within 100 um (Manhattan, between cell centres;
+96.2 um at worst in run r30), and a spare flop within 135.6 um. At the
+slow corner a spare adds its own stage (0.14 ns for inv_4 to 0.76 ns for
+mux2_1) and a detour for its distance, 0.46 to 0.85 ns at 75 um
+(specification, section 17.1). A path with 1.4 ns of setup slack at ss
+can take any kind at the grid's worst distance, and 97.2% of the func
+endpoints have 1.5 ns or more. Paths under 0.5 ns, the interface
+region's 29 endpoints, cannot take a spare. For hold, a new path from
+the interface region into a gated region needs about 0.4 ns at ff,
+which one delay cell gives (0.39 ns at least); hold groups have two.
+
+Each output edge can take release 1.2's kind of change in metal: a
+distinct a22o_1 within 100 um of every output register (22 west, 12
+east, 33 south), and an inv_4 and a buf_4 within 100 um of the edge's
+registers.
+
+Each spare input is on its group's tie net (``spare_<group>_lo``, and
+``spare_<group>_hi`` for the flops' RESET_B); outputs are open. A
+change frees an input by cutting its branch of the tie net in metal.
+
+13.3 Port models against release 1.2
+------------------------------------
+
+Release 1.3's models are held to release 1.2's within 10 ps on every
+arc of every port at each corner, read at the same load outside the
+block (specification, section 17.5; written before the first
+comparison). ``make spares-compare`` writes release 1.3's views and
+compares them with release 1.2's from the same run. In run r30 every
+port passed: the largest differences were 7.4 ps at ss
+(``cfg_rdata[19]`` clock-to-output), 4.3 ps at tt (``cfg_req`` setup)
+and 1.8 ps at ff (``frq_word[17]``), and no pin capacitance changed.
+
+A first layout of the spare stage placed spares in any free site. The
+router then moved 1,326 other nets to reach the spares' pins, 44 of them
+clock nets, and ten arcs missed the tolerance, by up to 35.9 ps
+(``scan_out[2]`` clock-to-output at ss, whose buffer chain was rerouted;
+run r30). The spares now keep clear of the met1 wiring of the nets on
+each port's worst paths, on the 50 worst setup and hold paths of each
+path group, and of every clock net: the router moved 1,301 other nets
+with the same pins, 2 of them clock nets and 1 of the 2,545 kept nets.
+
+13.4 Procedure for a later metal-only change
+--------------------------------------------
+
+No metal-only change is requested at release 1.3, so this procedure
+has not been run. A later change of a few gates:
+
+1. Synthesize the changed RTL with release 1.x's settings and take the
+   changed registers' fan-in cones as release 1.2's ECO did
+   (``scripts/eco_cones.py``). Map each new gate onto a spare of the
+   same function within its detour budget (specification, section 17.1):
+   the spares keep their master and place.
+2. In a stage of its own, read release 1.3's routed database, set
+   dont_touch on every cell and net by the prefix ``spare_``
+   (``eco/spares/keep.tcl``) and on every other cell, lock every cell,
+   cut the used spares' inputs from their tie nets and connect them,
+   remove the changed nets' wires, and route them incrementally on met1
+   to met4 only; count the nets that the router moves.
+3. Sign it off with a configuration of its own whose ``[frozen]`` start
+   is release 1.3's final DEF, keeping ``base_layers``, ``ports``,
+   ``pins``, ``pin_order`` and ``outline``, with ``layers`` naming what
+   must not change, ``li1``, ``mcon``, ``via4`` and ``met5``, and leaving
+   met1 to met4 and their vias free. ``base_layers`` compares each
+   cell's master and place, which a used spare keeps, so the spares used
+   are listed in the change's notes and not under ``except``, which
+   fails on a name that matches no change.
+4. A used spare flop hangs on a leaf of its region's clock tree and is
+   stitched into a scan chain, in metal: it becomes a clock-tree sink,
+   and that sink is the one ``except`` entry. The project's scan check
+   counts flops named with the prefix apart, as on no chain, so a used
+   spare flop is renamed without the prefix (a name is in no mask), or
+   the chains' total differs from the count and the check fails.
+
+13.5 Sign-off
+-------------
+
+Release 1.3's configuration ``signoff/fleurance_msd_spares.toml`` has no
+pending item. The ``[frozen]`` check keeps ports, pins, pin order,
+outline, clock tree and placement with the spare flops as its one
+exception, since the clock-tree item counts every cell with a clock pin.
