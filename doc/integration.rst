@@ -718,8 +718,8 @@ the testbench (25 of 30 caught against 26), which stands in the pending
 list with its reason and concerns no view of this section. The sign-off
 command's proof cannot be given more time to replace a survivor (run
 r25). The figures are recorded in the project's run file, so later runs
-are held to them; run r29 (release 1.2's sign-off) built the derivative
-again and compared them, and they held.
+are held to them; runs r29 and r31 (the sign-offs of release 1.2 and
+1.3) built the derivative again and compared them, and they held.
 12. Release 1.2
 ===============
 
@@ -933,6 +933,16 @@ has not been run. A later change of a few gates:
 -------------
 
 Release 1.3's configuration ``signoff/fleurance_msd_spares.toml`` has no
-pending item. The ``[frozen]`` check keeps ports, pins, pin order,
-outline, clock tree and placement with the spare flops as its one
-exception, since the clock-tree item counts every cell with a clock pin.
+pending item. Its first whole run recorded its figures (run r30), and
+the release run from a clone compared them (run r31, ``SIGNOFF PASS
+fleurance_msd_spares: 31 passed``). Every check of the sign-off command
+passed, among them the locked testbench on the 1.2 RTL and on both
+netlists, coverage and mutants, equivalence of the final netlist with
+release 1.2's resynthesized netlist (the spare flops taken as registers
+without a partner), timing in func, shift and capture at ss, tt and ff
+within 2 ps of release 1.2's, DRC, LVS with the open spare outputs, and
+the ``[frozen]`` check: ports, pins, pin order, outline, clock tree and
+placement kept against release 1.2's DEF, 4,007 cells added and none
+removed, resized or moved, with the spare flops as its one exception,
+since the clock-tree item counts every cell with a clock pin. The port
+budgets of section 3 hold as in release 1.2.

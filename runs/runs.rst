@@ -53,6 +53,8 @@ r28   17622be   ECO            4     82,907  +0.503   0.000    +0.092   0       
 r29   17622be   sign-off       4     82,907  +0.503   0.000    +0.092   0        0     46.28% of 4.746 mm2 core, release 1.2 signed off
 r29   17622be   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 r30   39fa938   sign-off       4     86,914  +0.503   0.000    +0.092   0        0     46.94% of 4.746 mm2 core, release 1.3 spares, recorded
+r31   9ab215a   sign-off       4     86,914  +0.503   0.000    +0.092   0        0     46.94% of 4.746 mm2 core, release 1.3 signed off
+r31   9ab215a   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -131,3 +133,5 @@ the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
   1.2's database: the budget, the stage form by form, the wiring that
   the spares keep clear of, the own checks, the views against release
   1.2's and the recording sign-off run in the working checkout.
+* ``r31_release_1_3.rst``: release 1.3's ``make signoff`` from a clone,
+  release 1.3 and the derivative, and the release commit.
