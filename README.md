@@ -67,7 +67,8 @@ shows since run r26; their configurations (`signoff/fleurance_msd.toml`,
 `signoff/fleurance_msd_capture.toml`) stay runnable by `make
 signoff-release` with their open items in `signoff/pending` (run r27:
 `SIGNOFF OPEN`, bench, coverage, mutants and gatesim open, and for the
-capture ECO the frozen check's 'tool:' row). **Release 2.0** is commit
+capture ECO the frozen check's 'tool:' row, tried again in run r31
+with the same stop). **Release 2.0** is commit
 `a0e4e41` (run r27), which added the full-rate derivative. No tag marks
 a release; each is named by its commit.
 
