@@ -1,13 +1,11 @@
 # ------------------------------------------------------------------
-# spares.mk: release 1.3, spare cells and their tie cells added to
-# release 1.2's routed database
+# spares.mk: spare cells and their tie cells on the routed block
 # ------------------------------------------------------------------
 
-# Release 1.3's RTL, design file and netlist are release 1.2's. The
-# spare stage (eco/spares/spares.tcl) reads a copy of release 1.2's
-# final database, built first by release 1.2's own targets where it is
-# missing, and writes into its own build folder. Nothing of release
-# 1.1's or release 1.2's build is written.
+# The spare stage (eco/spares/spares.tcl) reads a copy of the final
+# database of the capture stage (tools/eco.mk), built first where it is
+# missing, and writes into its own build folder. Nothing of the flow's
+# or the capture stage's build is written.
 
 SPARES_BUILD := build/spares
 SPARES_PLAN  := eco/spares/plan.toml
@@ -24,7 +22,7 @@ SPARES_NETS  := $(SPARES_BUILD)/eco/nets.rpt
 SPARES_GROUPS := $(SPARES_BUILD)/eco/groups.rpt
 
 .PHONY: spares spares-gds spares-nets spare-check spare-check-fails spare-budget spares-checks spares-scan \
-        spares-scan-fails spares-reset-x spares-function spares-handoff spares-compare spares-picture \
+        spares-scan-fails spares-function spares-handoff spares-start-handoff spares-compare spares-picture \
         ci-spares-eco signoff-spares
 
 spares: $(SPARES_DB)
@@ -37,7 +35,7 @@ $(SPARES_TCL): $(SPARES_PLAN) scripts/spare_plan.py
 	python3 scripts/spare_plan.py $(SPARES_PLAN) --output $@
 
 # The nets of the worst paths through each port and of each path group
-# in func, from release 1.2's database, and their met1 wiring with that
+# in func, from the start database, and their met1 wiring with that
 # of every clock net, which the spares keep clear of
 SPARES_PATH_NETS := $(SPARES_BUILD)/plan/path_nets.txt
 
@@ -54,14 +52,14 @@ $(SPARES_PATH_NETS): $(SPARES_SUMS)/paths.sum
 	    || { tail -20 $(@D)/paths.log; exit 1; }
 	@grep -h "^paths:" $(@D)/paths.log
 
-$(SPARES_PROTECT): $(WEST_DEF) $(SPARES_PATH_NETS) scripts/protect_wires.py
+$(SPARES_PROTECT): $(ECO_DEF) $(SPARES_PATH_NETS) scripts/protect_wires.py
 	@mkdir -p $(@D)
-	python3 scripts/protect_wires.py --def $(WEST_DEF) --nets $(SPARES_PATH_NETS) --output $@
+	python3 scripts/protect_wires.py --def $(ECO_DEF) --nets $(SPARES_PATH_NETS) --output $@
 
-# Release 1.2's final database and parasitics, copied
-$(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef &: $(WEST_DB) $(WEST_SPEF)
+# The capture stage's final database and parasitics, copied
+$(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef &: $(ECO_DB) $(ECO_SPEF)
 	@mkdir -p $(SPARES_START)
-	cp $(WEST_DB) $(WEST_BUILD)/eco/slow.spef $(WEST_BUILD)/eco/fast.spef $(SPARES_START)/
+	cp $(ECO_DB) $(ECO_BUILD)/eco/slow.spef $(ECO_BUILD)/eco/fast.spef $(SPARES_START)/
 
 $(SPARES_SUMS)/spares.sum: $(SPARES_START)/$(DESIGN).odb $(SPARES_START)/slow.spef $(SPARES_START)/fast.spef \
                            $(SPARES_TCL) $(SPARES_PROTECT) $(LATE_STAGE) $(CAPTURE_SDC) $(RULES_SLOW) $(RULES_FAST) \
@@ -84,10 +82,10 @@ $(SPARES_DB) $(SPARES_DEF) $(SPARES_V) $(SPARES_SPEF) $(SPARES_GROUPS) &: $(SPAR
 $(SPARES_GDS): $(SPARES_DEF) $(SRAM_LEFS) flow/gds.py $(PLATFORM_DIR)/sky130hd.lyt
 	$(call gds_merge,$(SPARES_DEF),$@)
 
-# Nets of release 1.2's DEF and of release 1.3's: added, removed, with
+# Nets of the start DEF and of the spare stage's: added, removed, with
 # other pins, and with the same pins but other wires
-$(SPARES_NETS): $(WEST_DEF) $(SPARES_DEF) scripts/def_nets.py
-	python3 scripts/def_nets.py --start $(WEST_DEF) --final $(SPARES_DEF) --report $@
+$(SPARES_NETS): $(ECO_DEF) $(SPARES_DEF) scripts/def_nets.py
+	python3 scripts/def_nets.py --start $(ECO_DEF) --final $(SPARES_DEF) --report $@
 
 # ------------------------------------------------------------------
 # The spare plan's budget and the spare check
@@ -97,7 +95,7 @@ $(SPARES_NETS): $(WEST_DEF) $(SPARES_DEF) scripts/def_nets.py
 # the slow and fast Liberty and the routing layers' RC of flow/rc.tcl
 # (met2 and met3: their mean capacitance, their mean resistance)
 SPARE_KINDS := a22o_1 inv_4 buf_4 buf_2 nand2_1 nor2_1 a21oi_1 o21ai_1 mux2_1 xor2_1 dlygate4sd3_1
-SPARE_BUDGET_RST := doc/release_1_3/spare_budget.rst
+SPARE_BUDGET_RST := doc/spares/spare_budget.rst
 
 spare-budget: $(SPARE_BUDGET_RST)
 
@@ -133,35 +131,30 @@ spare-check-fails: $(SPARES_DEF) $(SPARES_GROUPS) $(SRAM_LEFS) $(SPARES_PROTECT)
 	@echo "spare check refused the missing gates, the cut tie and the driven output"
 
 # ------------------------------------------------------------------
-# Own checks on release 1.3's layout
+# Own checks on the layout with spares
 # ------------------------------------------------------------------
 
-# The clock report on release 1.3's and on release 1.2's database, each
+# The clock report on the spare stage's database and on its start, each
 # region side by side; the scan shift with the spare flops counted
-# apart; the four-state reset on the 1.2 RTL; placement, utilization
-# and the spare check. The reset simulation takes the RTL files by its
-# own rule, as in west.mk: RTL must not go on the command line of a
-# recursive make.
+# apart; the four-state reset; placement, utilization and the spare
+# check
 SPARES_CHECKS := $(SPARES_BUILD)/checks
 
-spares-checks: $(SPARES_DB) $(SPARES_V) $(WEST_DB)
+spares-checks: $(SPARES_DB) $(SPARES_V) $(ECO_DB)
 	@status=0; \
 	$(MAKE) --no-print-directory clock-report scan-shift CHECKS_DIR=$(SPARES_CHECKS) \
 	    CLOCK_DB=$(SPARES_DB) CLOCK_SPEF="slow=$(SPARES_BUILD)/eco/slow.spef fast=$(SPARES_BUILD)/eco/fast.spef" \
 	    SCAN_NETLIST=$(SPARES_V) || status=1; \
-	$(MAKE) --no-print-directory clock-report CHECKS_DIR=$(SPARES_CHECKS)/release_1.2 \
-	    CLOCK_DB=$(WEST_DB) CLOCK_SPEF="slow=$(WEST_BUILD)/eco/slow.spef fast=$(WEST_BUILD)/eco/fast.spef" \
-	    > $(SPARES_CHECKS)/release_1.2.log 2>&1 || { tail -5 $(SPARES_CHECKS)/release_1.2.log; status=1; }; \
-	python3 scripts/clock_compare.py $(SPARES_CHECKS)/release_1.2/clock/clock_report.txt \
+	mkdir -p $(SPARES_CHECKS); \
+	$(MAKE) --no-print-directory clock-report CHECKS_DIR=$(SPARES_CHECKS)/start \
+	    CLOCK_DB=$(ECO_DB) CLOCK_SPEF="slow=$(ECO_BUILD)/eco/slow.spef fast=$(ECO_BUILD)/eco/fast.spef" \
+	    > $(SPARES_CHECKS)/start.log 2>&1 || { tail -5 $(SPARES_CHECKS)/start.log; status=1; }; \
+	python3 scripts/clock_compare.py $(SPARES_CHECKS)/start/clock/clock_report.txt \
 	    $(SPARES_CHECKS)/clock/clock_report.txt || status=1; \
-	$(MAKE) --no-print-directory spares-reset-x || status=1; \
+	$(MAKE) --no-print-directory reset-x CHECKS_DIR=$(SPARES_CHECKS) || status=1; \
 	$(CHECK_FLOORPLAN) --only placement --only utilization $(SPARES_DEF) || status=1; \
 	$(MAKE) --no-print-directory spare-check || status=1; \
 	exit $$status
-
-spares-reset-x: $(WEST_RTL)
-	@$(call RESET_X,$(WEST_RTL),$(SPARES_CHECKS)/reset_x/reset_x.log); status=$$?; \
-	    grep "reset_x" $(SPARES_CHECKS)/reset_x/reset_x.log; exit $$status
 
 # The scan shift must fail once a spare flop stands under a functional
 # name outside the chains
@@ -178,29 +171,33 @@ spares-scan-fails: $(SPARES_V) tests/cases/scan_spare_renamed.sed
 # Hand-off
 # ------------------------------------------------------------------
 
-# Release 1.3's views by the release's own rules, from its database and
-# GDS into its own folder, and each corner's port model compared with
-# release 1.2's within the tolerance of the spare plan, which was
-# written before the comparison was first run
+# The views of the layout with spares, from its database and GDS into
+# its own folder, and each corner's port model compared with the start
+# database's within the tolerance of the spare plan
 SPARES_HANDOFF := $(SPARES_BUILD)/handoff
+START_HANDOFF  := $(SPARES_BUILD)/start_handoff
 SPARES_MODEL_TOLERANCE_PS := $(shell python3 -c "import tomllib; print(tomllib.load(open('$(SPARES_PLAN)', 'rb'))['handoff']['model_tolerance_ps'])")
 
 spares-handoff: $(SPARES_DB) $(SPARES_GDS)
 	$(MAKE) --no-print-directory handoff HANDOFF=$(SPARES_HANDOFF) HANDOFF_WORK=$(SPARES_BUILD)/handoff_work \
 	    ROUTED_IN=$(SPARES_DB) GDS_IN=$(SPARES_GDS)
 
-spares-compare: spares-handoff west-handoff
+spares-start-handoff: $(ECO_DB) $(ECO_GDS)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(START_HANDOFF) HANDOFF_WORK=$(SPARES_BUILD)/start_handoff_work \
+	    ROUTED_IN=$(ECO_DB) GDS_IN=$(ECO_GDS)
+
+spares-compare: spares-handoff spares-start-handoff
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/compare_models.py --tolerance-ps $(SPARES_MODEL_TOLERANCE_PS) \
-	        --before $(WEST_HANDOFF)/$(DESIGN)_$$corner.lib --after $(SPARES_HANDOFF)/$(DESIGN)_$$corner.lib \
+	        --before $(START_HANDOFF)/$(DESIGN)_$$corner.lib --after $(SPARES_HANDOFF)/$(DESIGN)_$$corner.lib \
 	        > $(SPARES_HANDOFF)/compare_$$corner.txt || status=1; \
 	    cat $(SPARES_HANDOFF)/compare_$$corner.txt; \
 	done; \
 	exit $$status
 
 # The picture of the spares over the block
-SPARES_PICTURE := doc/release_1_3/spares.svg
+SPARES_PICTURE := doc/spares/spares.svg
 
 spares-picture: $(SPARES_PICTURE)
 
@@ -213,22 +210,21 @@ $(SPARES_PICTURE): $(SPARES_DEF) $(SPARES_GROUPS) scripts/spare_picture.py $(SPA
 # Continuous integration and sign-off
 # ------------------------------------------------------------------
 
-# The spare stage on release 1.2's database, the spare check and its
-# refusal of a bad layout, the scan rule's refusal of a flop outside
-# the chains, and the sign-off command's equivalence of release 1.3's
-# netlist with the resynthesized 1.2 RTL
+# The spare stage on the capture stage's database, the spare check and
+# its refusal of a bad layout, the scan rule's refusal of a flop outside
+# the chains, and the sign-off command's equivalence of the netlist
+# with spares and the RTL
 SPARES_EQUIV_OUT ?= build/signoff/spares_equiv
 
 ci-spares-eco: $(SPARES_DB) spare-check spare-check-fails spares-scan-fails
 	signoff run signoff/$(DESIGN)_spares.toml --only equiv --out $(SPARES_EQUIV_OUT) -j $(THREADS)
 
-# From a clean checkout: release 1.1's database and its inputs held to
-# the release's sums, release 1.2's ECO, the spare stage and its GDS,
-# the sign-off command, and the own checks on the layout
+# From a clean checkout: the flow to its final database, the capture
+# stage, the spare stage and its GDS, the sign-off command, and the own
+# checks on the layout
 signoff-spares:
 	@status=0; \
-	$(MAKE) release-check || status=1; \
-	$(MAKE) west west-gds spares-gds spares-nets || status=1; \
+	$(MAKE) report capture-before spares-gds spares-nets || status=1; \
 	mkdir -p build/signoff; \
 	signoff run signoff/$(DESIGN)_spares.toml --out build/signoff/$(DESIGN)_spares -j $(THREADS) $(SPARES_SIGNOFF_FLAGS) \
 	    > build/signoff/$(DESIGN)_spares.out 2>&1 || status=1; \
