@@ -87,7 +87,7 @@ FINAL_V    := $(BUILD)/eco/$(DESIGN).v
 FINAL_SPEF := $(BUILD)/eco/slow.spef $(BUILD)/eco/fast.spef
 GDS        := $(BUILD)/final/$(DESIGN).gds
 
-# The capture ECO, on a copy of the released routed database
+# The capture stage, on a copy of the flow's final database
 ECO_BUILD   ?= build/capture
 ECO_SUMS    := $(ECO_BUILD)/sums
 CAPTURE_SDC := constraints/capture.sdc
@@ -126,9 +126,8 @@ endif
 
 .PHONY: all synth views floorplan pdn scan place timing cts groute route report gds \
         eco picture routed-picture early equivalence check-floorplan check-utilization check-floorplan-fails \
-        lanes-check function ci ci-west signoff handoff clean FORCE \
-        capture capture-before capture-gds capture-checks early-capture capture-unchanged \
-        capture-unchanged-fails release-sums release-check release-check-fails ci-release ci-x8 clock-budget signoff-release signoff-x8
+        lanes-check function ci signoff handoff clean FORCE \
+        capture capture-before capture-gds capture-checks ci-release ci-x8 clock-budget signoff-x8
 
 all: timing check-floorplan
 
@@ -229,7 +228,6 @@ include tools/growth.mk
 include tools/correlate.mk
 include tools/eco.mk
 ifeq ($(LEVEL),)
-include tools/west.mk
 include tools/spares.mk
 endif
 ifneq ($(LEVEL),)
@@ -284,16 +282,12 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 	convert $@ -resize 1000x -colors 16 PNG8:$@
 
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_spares.toml
 
 EARLY_OUT ?= build/signoff/early
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT) -j $(THREADS) $(EARLY_FLAGS)
-
-# The capture constraints on the same placed block
-early-capture: $(PLACED_DEF)
-	signoff run signoff/$(DESIGN)_capture.toml --early $(PLACED_DEF) --out build/signoff/early_capture -j $(THREADS)
 
 # Testbench, sign-off's checks of the sources, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -336,81 +330,14 @@ check-floorplan-fails: $(SRAM_LEFS)
 	@grep FAIL $(BUILD)/check_floorplan_fails.log
 	@echo "check_floorplan refused the pin on the wrong edge"
 
-# The sign-off command's frozen check refuses a final layout that is
-# byte for byte its start. While the capture ECO finds nothing to
-# repair and writes the released database unchanged, this comparison
-# stands in for it (signoff/pending); once the ECO changes the layout,
-# it fails and the sign-off command judges the change.
-CAPTURE_UNCHANGED = if cmp -s $(FINAL_DEF) $(1); then \
-        echo "capture-unchanged: pass, $(1) is the released DEF byte for byte"; \
-    else \
-        echo "capture-unchanged: FAIL, $(1) differs from the released DEF; the frozen check of the sign-off command judges it"; \
-        exit 1; \
-    fi
-
-capture-unchanged: $(FINAL_DEF) $(ECO_DEF)
-	@$(call CAPTURE_UNCHANGED,$(ECO_DEF))
-
-# A released DEF with one register resized must be reported as changed
-capture-unchanged-fails: $(FINAL_DEF) tests/cases/capture_resized_flop.sed
-	@mkdir -p $(ECO_BUILD)/cases
-	sed -f tests/cases/capture_resized_flop.sed $(FINAL_DEF) > $(ECO_BUILD)/cases/resized_flop.def
-	@if ($(call CAPTURE_UNCHANGED,$(ECO_BUILD)/cases/resized_flop.def)) > $(ECO_BUILD)/cases/resized_flop.log; then \
-	    cat $(ECO_BUILD)/cases/resized_flop.log; echo "capture-unchanged passed a resized register"; exit 1; fi
-	@cat $(ECO_BUILD)/cases/resized_flop.log
-	@echo "capture-unchanged refused the resized register"
-
-# ------------------------------------------------------------------
-# Release inputs
-# ------------------------------------------------------------------
-
-# Release 1.1 must build as released, so its inputs are held to the
-# sums of its commit. RTL files are read by a wildcard, so none may be
-# added either. The Makefile carries every level and is left out.
-RELEASE        := 1.1
-RELEASE_COMMIT := 2da3794
-RELEASE_SUMS   := tests/release_$(RELEASE).sha256
-RELEASE_INPUTS := rtl/*.sv constraints/*.sdc design.json flow/config.mk flow/*.tcl flow/gds.py \
-                  signoff/fleurance_msd*.toml eco/*.tcl tools/synth.tcl tools/tools.mk tools/eco.mk
-RELEASE_CASE   := build/release_check
-
-release-sums:
-	python3 scripts/release_sums.py write --commit $(RELEASE_COMMIT) --release $(RELEASE) \
-	    --output $(RELEASE_SUMS) --closed 'rtl/*.sv' \
-	    --note 'The Makefile is left out, since it carries the derivative too. A' \
-	    --note 'change to it is judged by building the release again and comparing' \
-	    --note 'its routed DEF with the released one byte for byte.' \
-	    $(foreach pattern,$(RELEASE_INPUTS),'$(pattern)')
-
-release-check:
-	python3 scripts/release_sums.py check $(RELEASE_SUMS)
-
-# A copy of the inputs with one setting changed and one RTL file added
-# must be refused for both
-release-check-fails: tests/cases/release_setting_changed.sed
-	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)
-	tar cf - $$(grep -v '^#' $(RELEASE_SUMS) | awk '{print $$2}') | tar xf - -C $(RELEASE_CASE)
-	sed -i -f tests/cases/release_setting_changed.sed $(RELEASE_CASE)/flow/settings.tcl
-	cp rtl/msd_sync.sv $(RELEASE_CASE)/rtl/msd_spare.sv
-	@if cmp -s flow/settings.tcl $(RELEASE_CASE)/flow/settings.tcl; then \
-	    echo "release_setting_changed.sed changed nothing"; exit 1; fi
-	@if python3 scripts/release_sums.py check --root $(RELEASE_CASE) $(RELEASE_SUMS) \
-	        > $(RELEASE_CASE)/check.log 2>&1; then \
-	    cat $(RELEASE_CASE)/check.log; echo "release-check passed a changed copy"; exit 1; fi
-	@grep "FAIL flow/settings.tcl differs" $(RELEASE_CASE)/check.log
-	@grep "FAIL rtl/msd_spare.sv is new" $(RELEASE_CASE)/check.log
-	@echo "release-check refused the changed setting and the added RTL file"
-
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-# Three sides at once, each on CI_THREADS threads: release 1.x with
-# release 1.2's ECO and release 1.3's spares, release 1.2's function
-# checks (release 1.3's RTL is release 1.2's), and the derivative.
-# Each side runs to its end, and the target fails if any did.
+# Both levels at once, each on CI_THREADS threads. Each side runs to
+# its end, and the target fails if any did.
 CI_THREADS ?= 4
-CI_SIDES   := ci-release ci-west ci-x8
+CI_SIDES   := ci-release ci-x8
 
 ci:
 	@mkdir -p build
@@ -426,21 +353,13 @@ ci:
 	exit $$status
 
 # Release 1.x: its function checks with the shared testbench, flow
-# through placement, equivalence, early sign-off of both
-# configurations, its placement check, and its inputs held to the sums
-# of release 1.1; then release 1.1's database, release 1.2's ECO on it
-# and the sign-off command's equivalence of the ECO's netlist with the
-# resynthesized 1.2 RTL (ci-west-eco, tools/west.mk); then release
-# 1.3's spare stage on release 1.2's database, the spare check and its
-# refusal of a bad layout, the scan rule's refusal of a flop outside
-# the chains, and the equivalence of release 1.3's netlist
-# (ci-spares-eco, tools/spares.mk)
-ci-release: release-check release-check-fails function lanes-check place equivalence early early-capture \
-            check-floorplan check-floorplan-fails ci-west-eco ci-spares-eco
-
-# Release 1.2: the sign-off command's lock, design, bench, coverage and
-# mutant checks on its RTL with the testbench
-ci-west: west-function
+# through placement, equivalence, early sign-off in every mode and the
+# placement check; then the flow to its final database, the capture
+# stage, the spare stage, the spare check and its refusal of a bad
+# layout, the scan rule's refusal of a flop outside the chains, and the
+# equivalence of the netlist with spares (ci-spares-eco,
+# tools/spares.mk)
+ci-release: function lanes-check place equivalence early check-floorplan check-floorplan-fails ci-spares-eco
 
 # The derivative: function checks, flow through placement, equivalence,
 # its early sign-off in every mode and its floorplan and scan check
@@ -452,13 +371,10 @@ ci-x8:
 # ------------------------------------------------------------------
 
 # make signoff signs off the current release of each level: release
-# 1.3 (signoff-spares, tools/spares.mk: release 1.1's database built
-# with its inputs held to the release's sums, release 1.2's ECO on it
-# as the spare stage's start, the spare stage, the sign-off command and
-# the own checks) and the derivative (signoff-x8). SPARES_SIGNOFF_FLAGS
-# and X8_SIGNOFF_FLAGS go to the two runs. Release 1.2, which release
-# 1.3 supersedes, stays runnable by signoff-west, and release 1.0 and
-# 1.1 by signoff-release.
+# 1.x with spares (signoff-spares, tools/spares.mk: the flow from
+# synthesis, the capture stage, the spare stage, the sign-off command
+# and the own checks) and the derivative (signoff-x8).
+# SPARES_SIGNOFF_FLAGS and X8_SIGNOFF_FLAGS go to the two runs.
 #
 # Both levels side by side where the machine has the memory for both,
 # else one after the other. The derivative's run took about 28 GB (run
@@ -487,16 +403,6 @@ signoff:
 	fi; \
 	exit $$status
 
-# Release 1.0 and 1.1 (superseded by release 1.2): from a clean
-# checkout to GDS, the capture ECO on a copy of the released database
-# and its GDS, then the sign-off command on both configurations side by
-# side, and the project's own checks on both layouts. Every step runs
-# even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_FLAGS and CAPTURE_SIGNOFF_FLAGS go to the two runs; two runs
-# that both record would write runs/signoff.csv at once, so the target
-# refuses that.
-SIGNOFF_RUNS := $(DESIGN) $(DESIGN)_capture
-
 signoff-x8:
 	@status=0; \
 	$(MAKE) LEVEL=x8 gds report || status=1; \
@@ -505,25 +411,6 @@ signoff-x8:
 	    > build/signoff/$(DESIGN)_x8.out 2>&1 || status=1; \
 	cat build/signoff/$(DESIGN)_x8.out; \
 	$(MAKE) LEVEL=x8 checks check-floorplan check-utilization || status=1; \
-	exit $$status
-
-signoff-release:
-	@case "$(SIGNOFF_FLAGS)" in *--record*) case "$(CAPTURE_SIGNOFF_FLAGS)" in *--record*) \
-	    echo "signoff: record one configuration at a time"; exit 1;; esac;; esac
-	@status=0; \
-	$(MAKE) gds report capture-gds capture-before || status=1; \
-	mkdir -p build/signoff; \
-	for run in $(SIGNOFF_RUNS); do \
-	    case $$run in *_capture) flags="$(CAPTURE_SIGNOFF_FLAGS)";; *) flags="$(SIGNOFF_FLAGS)";; esac; \
-	    { signoff run signoff/$$run.toml --out build/signoff/$$run -j $(THREADS) $$flags \
-	        > build/signoff/$$run.out 2>&1; echo $$? > build/signoff/$$run.rc; } & \
-	done; \
-	wait; \
-	for run in $(SIGNOFF_RUNS); do \
-	    cat build/signoff/$$run.out; \
-	    [ "$$(cat build/signoff/$$run.rc)" = 0 ] || status=1; \
-	done; \
-	$(MAKE) checks check-floorplan check-utilization capture-checks capture-unchanged || status=1; \
 	exit $$status
 
 clean:

@@ -43,16 +43,21 @@ module msd_west_if (
 
     assign in_valid = sample_valid & chan_enable[in_channel];
 
-    // Frequency word output register
+    // Frequency word output register. Channel and word load only with
+    // a valid word: a clear in the cycle after the tracking unit took a
+    // word of that channel cancels the word's valid flag, and the port
+    // must hold the last word's values between words.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frq_valid   <= 1'b0;
             frq_channel <= '0;
             frq_word    <= '0;
         end else begin
-            frq_valid   <= track_frq_valid;
-            frq_channel <= track_frq_channel;
-            frq_word    <= track_frq_word;
+            frq_valid <= track_frq_valid;
+            if (track_frq_valid) begin
+                frq_channel <= track_frq_channel;
+                frq_word    <= track_frq_word;
+            end
         end
     end
 

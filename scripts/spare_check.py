@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare check: release 1.3's layout against the spare plan.
+"""Spare check: the layout with spares against the spare plan.
 
 Reads the spare plan (eco/spares/plan.toml), the final DEF, the LEFs of
 the cells and SRAMs, and the group report that the spare stage writes

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of release 1.3's spares over the block, as SVG.
+"""Picture of the spares over the block, as SVG.
 
 Draws the die, the SRAMs with their keep-outs (scripts/spare_check.py's
 rule), the density of the logic cells in 20 um tiles in grey, and each
@@ -98,7 +98,7 @@ def main():
         out.append('<circle cx="%.1f" cy="%.1f" r="4" fill="%s" fill-opacity="0.85"><title>%s %s %s</title>'
                    '</circle>' % (sx(mx), sy(my), COLOURS[kind], group, values["kind"], values["region"]))
     y = height_um * scale + 2 * margin + 14
-    out.append('<text x="%d" y="%.0f">Release 1.3: %d spare groups over the block; grey: logic cell density '
+    out.append('<text x="%d" y="%.0f">%d spare groups over the block; grey: logic cell density '
                'in 20 um tiles; dashed: SRAM keep-outs; crosses: group points</text>' % (margin, y, len(groups)))
     for index, kind in enumerate(("grid", "hold", "port", "edge")):
         yy = y + 18 * (index + 1)

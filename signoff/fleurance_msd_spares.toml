@@ -1,21 +1,19 @@
 # ------------------------------------------------------------------
-# fleurance_msd_spares.toml: sign-off configuration of release 1.3,
-# spare cells and their tie cells added to release 1.2's routed
-# database
+# fleurance_msd_spares.toml: sign-off configuration of release 1.x,
+# the routed block with its spare cells
 # ------------------------------------------------------------------
 
-# Release 1.3: release 1.2's final database with the spare groups that
-# the spare stage (eco/spares) places and ties. Its locked limits are
-# release 1.2's; the shared part gives func and shift, the SRAM views,
-# the interface region, scan and crossings.
+# The flow's final database after the capture stage, with the spare
+# groups that the spare stage (eco/spares) places and ties. The shared
+# part gives func and shift, the SRAM views, the interface region, scan
+# and crossings.
 include = ["signoff/fleurance_msd_spares.limits.toml", "signoff/fleurance_msd.common.toml"]
 
-# Release 1.2's design file: the 1.2 RTL with the testbench
-design = "designs/fleurance_msd_west.json"
+design = "design.json"
 
 [files]
-# Release 1.2's resynthesized netlist: the spares add no function
-synth = "build/west/synth/fleurance_msd.v"
+# The spares add no function
+synth = "build/flow/synth/fleurance_msd.v"
 def   = "build/spares/eco/fleurance_msd.def"
 gds   = "build/spares/final/fleurance_msd.gds"
 
@@ -44,15 +42,15 @@ reason = "reset ports through the scan-mode bypass in capture, timed as ports on
 # What the spares keep
 # ------------------------------------------------------------------
 
-# The start is release 1.2's final DEF, built in the same run. The
-# spare stage adds cells only, in free sites (fill and decap make way
+# The start is the capture stage's final DEF, built in the same run.
+# The spare stage adds cells only, in free sites (fill and decap make way
 # and are placed again); no start cell is removed, moved or resized.
 # The clock-tree item counts every cell with a clock pin, whatever
 # drives it, so each spare flop (its clock pin tied low to its group's
 # tie cell, on no tree and no chain) shows as an added cell of the
 # tree; those flops, and nothing else, are named here.
 [frozen]
-start  = "build/west/eco/fleurance_msd.def"
+start  = "build/capture/eco/fleurance_msd.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["spare_*_sdfrtp_1_*"]
 reason = "spare flops: clock pin tied low to the group's tie cell, on no clock tree and no scan chain; the clock-tree item counts every cell with a clock pin"

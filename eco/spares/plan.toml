@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# plan.toml: the spare-cell plan of release 1.3 (specification,
+# plan.toml: the spare-cell plan (specification,
 # section 17), read by the spare stage (eco/spares/spares.tcl, through
 # scripts/spare_plan.py) and by the spare check (scripts/spare_check.py)
 # ------------------------------------------------------------------
@@ -139,7 +139,7 @@ utilization_max = 47.0
 # ------------------------------------------------------------------
 
 [handoff]
-# Release 1.3's port models against release 1.2's, every arc, each
+# The port models with spares against those of the start, every arc, each
 # corner: 10 ps. The spares touch no port path: no cell of a port path
 # is moved or sized, and the tie nets are new nets among the existing
 # wiring, so a port arc can change only by the coupling and detours of
