@@ -850,7 +850,7 @@ edge           62     the standard group, where the grid left logic cells withou
 
 By clock region: G1 39 groups, G2 59, G3 61, G4 26, the interface
 region 24, clk_cfg 18, clk_fs 3. The picture
-``doc/release_1_3/spares.svg`` shows them over the block.
+``doc/spares/spares.svg`` shows them over the block.
 
 13.2 Using the spares
 ---------------------

@@ -128,7 +128,7 @@ of every path that touches an SRAM is an estimate in the same way. The
 decision-feedback figure is the spacing of one channel's decisions at the
 east port, which bounds the loop and does not count its stages (plan
 section 13). The spare stage's forms and figures are in run r30, and
-[doc/release_1_3/spares.svg](doc/release_1_3/spares.svg) shows the
+[doc/spares/spares.svg](doc/spares/spares.svg) shows the
 groups over the block. Release 1.2's ECO's flow figures and trials are
 in run r28, with a picture of the west interface area before and after
 ([release 1.1](doc/release_1_2/west_area_1.1.svg),
