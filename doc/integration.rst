@@ -228,8 +228,9 @@ reset          its own domain                 other domains
                registers back to reset        register request waits for the core to leave reset. The first sample
                values, samples dropped        is taken once the FIFO is empty, within 4 clk_fs cycles of assertion
 ``rst_fs_n``   FIFO read side cleared,        the FIFO's clk_core side is emptied within 3 clk_core cycles, losing up
-               ``fs_valid`` low               to 8 decisions in the FIFO and 2 in transit. Decisions in the
-                                              soft-decision rings, and those made meanwhile, stay there
+               ``fs_valid`` low               to 8 decisions in the FIFO, the one on ``fs_*`` and 2 in transit.
+                                              Decisions in the soft-decision rings, and those made meanwhile, stay
+                                              there
 ``rst_cfg_n``  handshake idle, ``cfg_ack``    the clk_core side of the handshake is idle within 5 clk_core cycles,
                low                            and a write not yet acknowledged is done whole or not at all
 ============== ============================== ====================================================================

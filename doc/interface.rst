@@ -79,15 +79,17 @@ sample that the symbol's interpolation uses). There is no back pressure.
 =======================
 
 A soft decision is transferred on a rising edge of clk_fs at which
-``fs_valid`` and ``fs_ready`` are both 1. While ``fs_valid`` is 1 and
+``fs_valid`` and ``fs_ready`` are both 1. Once ``fs_valid`` is 1 it stays 1
+until the transfer, except that ``rst_fs_n`` clears it at once and
+``rst_core_n`` within 3 clk_fs cycles. While ``fs_valid`` is 1 and
 ``fs_ready`` is 0, ``fs_channel`` and ``fs_soft`` hold. While ``fs_valid``
-is 0 they hold the last decision presented, and they are 0 after
-``rst_fs_n``. ``fs_soft`` is two's
-complement. A value of 0 or more decides the symbol +1 and a negative value
-decides -1. Decisions of one channel leave in symbol order. Channels are
-interleaved in round-robin order among those with decisions waiting. The
-first decision of a channel after its enable is that of its first symbol;
-the last two symbols before a disable are not decided.
+is 0 they hold the last decision presented. ``rst_fs_n`` clears them at
+once, as it clears ``fs_valid``. ``fs_soft`` is two's complement. A value
+of 0 or more decides the symbol +1 and a negative value decides -1.
+Decisions of one channel leave in symbol order. Channels are interleaved
+in round-robin order among those with decisions waiting. The first
+decision of a channel after its enable is that of its first symbol; the
+last two symbols before a disable are not decided.
 
 5. Register port
 ================
@@ -154,9 +156,10 @@ Writing CHANNEL_ENABLE with a bit that was 0 now 1 clears that channel's
 state and drops all of its work that is still inside the block, so the
 channel starts clean: its first symbol is counted from the first sample
 taken after the write. Soft decisions of the earlier session that have
-already reached the output FIFO are delivered ahead of the new session's.
-Clearing a bit stops the channel taking samples. Its work inside the block
-runs to the end and its decisions are delivered.
+already reached the output FIFO are delivered ahead of the new session's,
+9 at most (8 in the FIFO and the one on ``fs_*``). Clearing a bit stops
+the channel taking samples. Its work inside the block runs to the end and
+its decisions are delivered.
 
 6. Meeting requests
 ===================
@@ -215,9 +218,9 @@ reset          own domain                           other domains
                pointers cleared, samples dropped    ``cfg_ack`` stays low for a request until the core is out of
                                                     reset
 ``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles, so
-               ``fs_valid`` low                     the decisions in the FIFO (8 at most) and up to 2 in transit
-                                                    are lost; decisions still in the soft-decision rings, and
-                                                    those made meanwhile, stay there
+               ``fs_valid`` low                     up to 9 decisions (8 in the FIFO and the one on ``fs_*``) and up
+                                                    to 2 in transit are lost; decisions still in the soft-decision
+                                                    rings, and those made meanwhile, stay there
 ``rst_cfg_n``  handshake idle, ``cfg_ack`` low      the clk_core side of the handshake idle within 5 clk_core
                                                     cycles; a write not yet acknowledged is done whole or not
                                                     at all
