@@ -125,7 +125,11 @@ address  name             access reset        fields
 0x10-1F  COEF0 to COEF15  RW     table below  [15:0] real, [31:16] imaginary part of
                                               w[j][n], index 4j + n
 0x20-27  FREQ_WORD0 to 7  RO     0            [17:0] the channel's frequency word,
-                                              sign-extended to 32 bits
+                                              sign-extended to 32 bits, 0 after
+                                              rst_core_n and after the enable that
+                                              clears the channel, until the
+                                              channel's next word (``frq_word``
+                                              keeps the old one)
 ======== ================ ====== ============ =========================================
 
 Fields not listed read as 0 and ignore writes. The coefficient reset
@@ -179,6 +183,9 @@ write that disables c and a sample of c                 the same rule: the sampl
                                                         reaches the west input register before the write
 coefficient write and a symbol still draining after     which coefficients the draining symbol uses is free
 a disable
+LOOP_GAIN write and a symbol in tracking                each loop takes its new field at its own stage; a
+                                                        symbol can use the new KF with the old KP and KI
+                                                        (free)
 read of FREQ_WORD and a new word of that channel        either the old or the new word is returned (free)
 read of STATUS and an event                             either value is returned; the event is never lost
 sample write and interpolator read of one channel       a sample is counted in the backlog from the cycle
