@@ -380,10 +380,12 @@ grid has yet been tried on it.
 
 With LANES = 4 each lane serves two hypotheses in turn, so the block
 accepts half load, 11.25 Msym/s over all channels or half a sample per
-clk_core cycle on average. The west port has no back pressure and takes a
-sample in any cycle, but above that rate the history banks fill and whole
-symbols are dropped, with the channel's history-overflow flag set in
-STATUS. Full load (22.5 Msym/s) needs LANES = 8 and a new build.
+clk_core cycle, in the arrival order that *Fleurance-MSD interface*,
+section 2, gives. The west port has no back pressure and takes a sample in
+any cycle, but above that rate or outside that order the history banks
+can fill, and whole symbols are then dropped with the channel's
+history-overflow flag set in STATUS. Full load (22.5 Msym/s) needs
+LANES = 8 and a new build.
 
 10.2 Frequency-correction latency with 8 lanes
 ----------------------------------------------

@@ -59,8 +59,11 @@ LANES  sustained symbol rate, all      samples per cycle, all channels
 4      11.25 Msym/s                    1/2
 ====== =============================== ===============================
 
-Above these rates the history banks fill and symbols are dropped by the
-rule of section 7.
+With 4 lanes and several channels, the accepted arrival order is one in
+which each channel's samples are spread evenly, each within one cycle of
+its own share of every second cycle (for example, channels in turn in
+every second cycle). Above these rates, or in another order, the history
+banks can fill, and symbols are then dropped by the rule of section 7.
 
 3. Frequency word output
 ========================
