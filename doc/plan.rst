@@ -145,14 +145,16 @@ output and reads the last sample again, so the read pointer lags by one.
 An advance of 2 fetches two samples for the next output, one from each
 ring, so the backlog shrinks again.
 
-The interpolator emits at most one output per cycle. Each cycle it serves,
-among the channels whose backlog is at least their ``F``, the one whose
-request has waited longest, with ties in channel order. A channel that is
-served, or has no request, moves behind every channel still waiting. Round
-robin was not used because a channel with an extra output would then wait
-a whole round of eight cycles for each output. It follows a channel whose symbol
-period is 4.000 input samples or longer. A faster channel at full load
-fills its ring, and samples are dropped by the rule of section 3.1.
+The interpolator emits at most one output per cycle. A channel requests
+while its backlog is at least its ``F``. The channels stand in a waiting
+order, which is channel order after ``rst_core_n``. In each cycle the
+first requesting channel in that order is served. Then the served channel
+and the channels without a request move to the back of the order, in the
+order in which they stood. Round robin was not used because a channel
+with an extra output would then wait a whole round of eight cycles for
+each output. The interpolator follows a channel whose symbol period is
+4.000 input samples or longer. A faster channel at full load fills its
+ring, and samples are dropped by the rule of section 3.1.
 
 The last sample of a symbol is the last input sample that its
 interpolation uses: the newest tap of the symbol's fourth output.
@@ -387,10 +389,11 @@ three cycles of the slot (3 x 32 bits x 8 channels of registers). With
 6.4 Slot sequencer
 ------------------
 
-A slot starts every 4 cycles (8 with 4 lanes) if some channel has a ready
-window. The sequencer serves ready channels in round-robin order from the
-channel after the one last served. The window's soft decision goes to the
-output unit with its channel.
+A slot starts at the first cycle at which some channel has a ready window
+and a slot length (4 cycles, 8 with 4 lanes) has passed since the last
+slot started. The sequencer serves ready channels in round-robin order
+from the channel after the one last served. The window's soft decision
+goes to the output unit with its channel.
 
 7. Output
 =========
