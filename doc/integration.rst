@@ -228,8 +228,9 @@ reset          its own domain                 other domains
                registers back to reset        register request waits for the core to leave reset. The first sample
                values, samples dropped        is taken once the FIFO is empty, within 4 clk_fs cycles of assertion
 ``rst_fs_n``   FIFO read side cleared,        the FIFO's clk_core side is emptied within 3 clk_core cycles, losing up
-               ``fs_valid`` low               to 8 decisions in the FIFO and 2 in transit. Decisions in the
-                                              soft-decision rings, and those made meanwhile, stay there
+               ``fs_valid`` low               to 8 decisions in the FIFO, the one on ``fs_*`` and 2 in transit.
+                                              Decisions in the soft-decision rings, and those made meanwhile, stay
+                                              there
 ``rst_cfg_n``  handshake idle, ``cfg_ack``    the clk_core side of the handshake is idle within 5 clk_core cycles,
                low                            and a write not yet acknowledged is done whole or not at all
 ============== ============================== ====================================================================
@@ -379,10 +380,12 @@ grid has yet been tried on it.
 
 With LANES = 4 each lane serves two hypotheses in turn, so the block
 accepts half load, 11.25 Msym/s over all channels or half a sample per
-clk_core cycle on average. The west port has no back pressure and takes a
-sample in any cycle, but above that rate the history banks fill and whole
-symbols are dropped, with the channel's history-overflow flag set in
-STATUS. Full load (22.5 Msym/s) needs LANES = 8 and a new build.
+clk_core cycle, in the arrival order that *Fleurance-MSD interface*,
+section 2, gives. The west port has no back pressure and takes a sample in
+any cycle, but above that rate or outside that order the history banks
+can fill, and whole symbols are then dropped with the channel's
+history-overflow flag set in STATUS. Full load (22.5 Msym/s) needs
+LANES = 8 and a new build.
 
 10.2 Frequency-correction latency with 8 lanes
 ----------------------------------------------
