@@ -61,10 +61,14 @@ value are recorded in runs/.
 =================
 
 All arithmetic is on two's complement integers. ``x >>> n`` is an arithmetic
-shift right (rounding towards minus infinity). ``clamp(x, lo, hi)`` limits x
-to the range. Intermediate values are exact: every sum and product is held
-wide enough that it never wraps, and the only loss of precision is where a
-shift or a clamp is written. The reference model and the RTL give identical
+shift right (rounding towards minus infinity). ``rsh(x, n)`` is a shift
+right that rounds to nearest with halves away from zero. It is x for n = 0
+and ``(x + 2^(n-1) - s) >>> n`` otherwise, where s is 1 for a negative x
+and 0 for any other. It is odd-symmetric, so an input of zero mean gives a
+result of zero mean. ``clamp(x, lo, hi)`` limits x to the range.
+Intermediate values are exact: every sum and product is held wide enough
+that it never wraps, and the only loss of precision is where a shift or a
+clamp is written. The reference model and the RTL give identical
 results bit for bit.
 
 A symbol value is +1 or -1, coded as bit 1 or bit 0. The waveform index of
@@ -216,14 +220,19 @@ the loop:
 .. code-block:: text
 
    e    = clamp((bnd * (mid - mid_prev)) >>> 10, -32768, 32767)
-   integ = clamp(integ - (e >>> KI), -16384, 16383)
-   step = clamp(integ - (e >>> KP), -16384, 16383)
+   integ = clamp(integ - rsh(e, KI), -16384, 16383)
+   step = clamp(integ - rsh(e, KP), -16384, 16383)
    mid_prev = mid
 
 ``step`` is written to slot ``k mod 4`` of the channel's step file and is
 used as ``step(k + 4)`` by the interpolator. The step is in units of 2^-16
 input samples. ``integ``, ``mid_prev`` and the step file are zero after an
 enable. KP and KI are fields of LOOP_GAIN.
+
+The shifts round to nearest because ``>>>`` would add about half a unit a
+symbol to ``integ`` wherever ``|e|`` is below 2^KI. With small timing errors
+the integrator would then climb until the decisions fail, and after a run
+without transitions the loop would not lock again.
 
 The step of symbol k must be in the file before the interpolator needs
 ``step(k + 4)``, at the fourth output of symbol k + 3. Twelve outputs of
@@ -238,12 +247,16 @@ no step is lost while G1 is gated off.
 
 .. code-block:: text
 
-   facc = clamp(facc + (sumf >>> KF), -131072, 131071)
+   facc = clamp(facc + rsh(sumf, KF), -131072, 131071)
 
 ``facc`` leaves the west port as ``frq_word`` with ``frq_channel``, one
 word per symbol. The word is the channel's frequency correction in units of
 2^-18 cycles per sample, which the channelizer adds to its NCO frequency.
-KF is a field of LOOP_GAIN.
+KF is a field of LOOP_GAIN. The shift rounds to nearest for the reason of
+section 5.1, because with ``>>>`` the word would lose about half a unit a
+symbol without any offset. Rounding towards zero is not used either, since
+it would leave the loop a dead zone around zero in which it cannot settle
+at a small offset.
 
 5.3 Frequency-correction latency
 --------------------------------

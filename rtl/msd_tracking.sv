@@ -30,11 +30,27 @@ module msd_tracking (
     // ==================================================================
 
     // With every flag at 0 the updates read e = bnd * (mid - mid_prev),
-    // integ + (e >>> KI), integ + (e >>> KP) and facc + (sumf >>> KF).
+    // integ + rsh(e, KI), integ + rsh(e, KP) and facc + rsh(sumf, KF).
     localparam logic MID_NEGATE          = 1'b0;
     localparam logic INTEGRAL_NEGATE     = 1'b1;
     localparam logic PROPORTIONAL_NEGATE = 1'b1;
     localparam logic FREQUENCY_NEGATE    = 1'b0;
+
+    // ==================================================================
+    // Rounding shift
+    // ==================================================================
+
+    // rsh(value, shift) is (value >>> shift) plus this bit, which rounds
+    // to nearest with halves away from zero. The integral and frequency
+    // updates take the bit as a carry into their adders beside the
+    // shifter, so the rounding adds no carry chain to their paths.
+    function automatic logic signed [1:0] round_up(logic signed [15:0] value, logic [3:0] shift);
+        logic [3:0]  half;
+        logic [15:0] below;
+        half  = shift - 4'd1;
+        below = value & ((16'd1 << half) - 16'd1);
+        return {1'b0, (shift != 4'd0) & value[half] & (~value[15] | (below != 16'd0))};
+    endfunction
 
     // ==================================================================
     // Frequency loop and mid difference
@@ -47,6 +63,7 @@ module msd_tracking (
     logic signed [15:0] mid_step;
     logic signed [15:0] sumf;
     logic signed [15:0] sumf_shifted;
+    logic signed [1:0]  sumf_round;
     logic signed [18:0] facc_sum;
     logic signed [17:0] facc_next;
     logic               take;
@@ -57,8 +74,9 @@ module msd_tracking (
     assign take         = sym_valid & ~chan_clear[sym_channel];
     assign mid_step     = MID_NEGATE ? mid_prev[sym_channel] - mid : mid - mid_prev[sym_channel];
     assign sumf_shifted = sumf >>> loop_kf;
-    assign facc_sum     = FREQUENCY_NEGATE ? facc[sym_channel] - sumf_shifted
-                                           : facc[sym_channel] + sumf_shifted;
+    assign sumf_round   = round_up(sumf, loop_kf);
+    assign facc_sum     = FREQUENCY_NEGATE ? facc[sym_channel] - sumf_shifted - sumf_round
+                                           : facc[sym_channel] + sumf_shifted + sumf_round;
 
     always_comb begin
         if (facc_sum > 19'sd131071) begin
@@ -154,6 +172,7 @@ module msd_tracking (
     logic signed [20:0] error_shifted;
     logic signed [15:0] error;
     logic signed [15:0] error_ki;
+    logic signed [1:0]  error_ki_round;
     logic signed [15:0] error_kp;
     logic signed [16:0] integ_sum;
     logic signed [14:0] integ_next;
@@ -170,10 +189,11 @@ module msd_tracking (
         end
     end
 
-    assign error_ki  = error >>> loop_ki;
-    assign error_kp  = error >>> loop_kp;
-    assign integ_sum = INTEGRAL_NEGATE ? integ[product_channel] - error_ki
-                                       : integ[product_channel] + error_ki;
+    assign error_ki       = error >>> loop_ki;
+    assign error_ki_round = round_up(error, loop_ki);
+    assign error_kp       = (error >>> loop_kp) + round_up(error, loop_kp);
+    assign integ_sum      = INTEGRAL_NEGATE ? integ[product_channel] - error_ki - error_ki_round
+                                            : integ[product_channel] + error_ki + error_ki_round;
 
     always_comb begin
         if (integ_sum > 17'sd16383) begin

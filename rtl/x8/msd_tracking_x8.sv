@@ -38,12 +38,28 @@ module msd_tracking_x8 (
     // Loop signs
     // ==================================================================
 
-    // All flags at 0 give e = bnd * (mid - mid_prev), integ + (e >>> KI),
-    // integ + (e >>> KP) and facc + (sumf >>> KF)
+    // All flags at 0 give e = bnd * (mid - mid_prev), integ + rsh(e, KI),
+    // integ + rsh(e, KP) and facc + rsh(sumf, KF)
     localparam logic MID_NEGATE          = 1'b0;
     localparam logic INTEGRAL_NEGATE     = 1'b1;
     localparam logic PROPORTIONAL_NEGATE = 1'b1;
     localparam logic FREQUENCY_NEGATE    = 1'b0;
+
+    // ==================================================================
+    // Rounding shift
+    // ==================================================================
+
+    // rsh(value, shift) is (value >>> shift) plus this bit, which rounds
+    // to nearest with halves away from zero. The integral and frequency
+    // updates take the bit as a carry into their adders beside the
+    // shifter, so the rounding adds no carry chain to their paths.
+    function automatic logic signed [1:0] round_up(logic signed [15:0] value, logic [3:0] shift);
+        logic [3:0]  half;
+        logic [15:0] below;
+        half  = shift - 4'd1;
+        below = value & ((16'd1 << half) - 16'd1);
+        return {1'b0, (shift != 4'd0) & value[half] & (~value[15] | (below != 16'd0))};
+    endfunction
 
     // ==================================================================
     // Pipe inputs
@@ -80,6 +96,7 @@ module msd_tracking_x8 (
     logic               take         [2];
     logic signed [15:0] mid_step     [2];
     logic signed [15:0] sumf_shifted [2];
+    logic signed [1:0]  sumf_round   [2];
     logic signed [18:0] facc_sum     [2];
     logic signed [17:0] facc_next    [2];
 
@@ -89,8 +106,9 @@ module msd_tracking_x8 (
             mid_step[pipe]     = MID_NEGATE ? mid_prev[sym_channel[pipe]] - mid[pipe]
                                             : mid[pipe] - mid_prev[sym_channel[pipe]];
             sumf_shifted[pipe] = sumf[pipe] >>> loop_kf;
-            facc_sum[pipe]     = FREQUENCY_NEGATE ? facc[sym_channel[pipe]] - sumf_shifted[pipe]
-                                                  : facc[sym_channel[pipe]] + sumf_shifted[pipe];
+            sumf_round[pipe]   = round_up(sumf[pipe], loop_kf);
+            facc_sum[pipe]     = FREQUENCY_NEGATE ? facc[sym_channel[pipe]] - sumf_shifted[pipe] - sumf_round[pipe]
+                                                  : facc[sym_channel[pipe]] + sumf_shifted[pipe] + sumf_round[pipe];
 
             if (facc_sum[pipe] > 19'sd131071) begin
                 facc_next[pipe] = 18'sd131071;
@@ -231,12 +249,13 @@ module msd_tracking_x8 (
 
     logic signed [14:0] integ [8];
 
-    logic signed [20:0] error_shifted [2];
-    logic signed [15:0] error         [2];
-    logic signed [15:0] error_ki      [2];
-    logic signed [15:0] error_kp      [2];
-    logic signed [16:0] integ_sum     [2];
-    logic signed [14:0] integ_next    [2];
+    logic signed [20:0] error_shifted  [2];
+    logic signed [15:0] error          [2];
+    logic signed [15:0] error_ki       [2];
+    logic signed [1:0]  error_ki_round [2];
+    logic signed [15:0] error_kp       [2];
+    logic signed [16:0] integ_sum      [2];
+    logic signed [14:0] integ_next     [2];
 
     always_comb begin
         for (int pipe = 0; pipe < 2; pipe++) begin
@@ -250,10 +269,11 @@ module msd_tracking_x8 (
                 error[pipe] = error_shifted[pipe][15:0];
             end
 
-            error_ki[pipe]  = error[pipe] >>> loop_ki;
-            error_kp[pipe]  = error[pipe] >>> loop_kp;
-            integ_sum[pipe] = INTEGRAL_NEGATE ? integ[product_channel[pipe]] - error_ki[pipe]
-                                              : integ[product_channel[pipe]] + error_ki[pipe];
+            error_ki[pipe]       = error[pipe] >>> loop_ki;
+            error_ki_round[pipe] = round_up(error[pipe], loop_ki);
+            error_kp[pipe]       = (error[pipe] >>> loop_kp) + round_up(error[pipe], loop_kp);
+            integ_sum[pipe]      = INTEGRAL_NEGATE ? integ[product_channel[pipe]] - error_ki[pipe] - error_ki_round[pipe]
+                                                   : integ[product_channel[pipe]] + error_ki[pipe] + error_ki_round[pipe];
 
             if (integ_sum[pipe] > 17'sd16383) begin
                 integ_next[pipe] = 15'sd16383;
