@@ -85,7 +85,8 @@
       "+test=resets +seed=1",
       "+test=sparse +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=loops +seed=1"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"

@@ -90,7 +90,8 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=pipes +seed=1",
-      "+test=queues +seed=1"
+      "+test=queues +seed=1",
+      "+test=loops +seed=1"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps"
