@@ -41,9 +41,9 @@ module msd_tracking (
     // ==================================================================
 
     // rsh(value, shift) is (value >>> shift) plus this bit, which rounds
-    // to nearest with halves away from zero. The integral and frequency
-    // updates take the bit as a carry into their adders beside the
-    // shifter, so the rounding adds no carry chain to their paths.
+    // to nearest with halves away from zero. Every update takes the bit
+    // as a carry into its own adder, beside the shifter, so the rounding
+    // adds no carry chain.
     function automatic logic signed [1:0] round_up(logic signed [15:0] value, logic [3:0] shift);
         logic [3:0]  half;
         logic [15:0] below;
@@ -174,6 +174,7 @@ module msd_tracking (
     logic signed [15:0] error_ki;
     logic signed [1:0]  error_ki_round;
     logic signed [15:0] error_kp;
+    logic signed [1:0]  error_kp_round;
     logic signed [16:0] integ_sum;
     logic signed [14:0] integ_next;
 
@@ -191,7 +192,8 @@ module msd_tracking (
 
     assign error_ki       = error >>> loop_ki;
     assign error_ki_round = round_up(error, loop_ki);
-    assign error_kp       = (error >>> loop_kp) + round_up(error, loop_kp);
+    assign error_kp       = error >>> loop_kp;
+    assign error_kp_round = round_up(error, loop_kp);
     assign integ_sum      = INTEGRAL_NEGATE ? integ[product_channel] - error_ki - error_ki_round
                                             : integ[product_channel] + error_ki + error_ki_round;
 
@@ -210,6 +212,7 @@ module msd_tracking (
     logic [1:0]         step_slot;
     logic signed [14:0] step_integ;
     logic signed [15:0] step_error;
+    logic               step_round;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -221,6 +224,7 @@ module msd_tracking (
             step_slot    <= '0;
             step_integ   <= '0;
             step_error   <= '0;
+            step_round   <= '0;
         end else begin
             for (int c = 0; c < 8; c++) begin
                 if (chan_clear[c]) begin
@@ -234,6 +238,7 @@ module msd_tracking (
             step_slot    <= product_slot;
             step_integ   <= integ_next;
             step_error   <= error_kp;
+            step_round   <= error_kp_round[0];
         end
     end
 
@@ -245,7 +250,8 @@ module msd_tracking (
     logic signed [16:0] step_sum;
     logic signed [15:0] step_next;
 
-    assign step_sum = PROPORTIONAL_NEGATE ? step_integ - step_error : step_integ + step_error;
+    assign step_sum = PROPORTIONAL_NEGATE ? step_integ - step_error - $signed({1'b0, step_round})
+                                          : step_integ + step_error + $signed({1'b0, step_round});
 
     always_comb begin
         if (step_sum > 17'sd16383) begin

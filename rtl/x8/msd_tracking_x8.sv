@@ -50,9 +50,9 @@ module msd_tracking_x8 (
     // ==================================================================
 
     // rsh(value, shift) is (value >>> shift) plus this bit, which rounds
-    // to nearest with halves away from zero. The integral and frequency
-    // updates take the bit as a carry into their adders beside the
-    // shifter, so the rounding adds no carry chain to their paths.
+    // to nearest with halves away from zero. Every update takes the bit
+    // as a carry into its own adder, beside the shifter, so the rounding
+    // adds no carry chain.
     function automatic logic signed [1:0] round_up(logic signed [15:0] value, logic [3:0] shift);
         logic [3:0]  half;
         logic [15:0] below;
@@ -254,6 +254,7 @@ module msd_tracking_x8 (
     logic signed [15:0] error_ki       [2];
     logic signed [1:0]  error_ki_round [2];
     logic signed [15:0] error_kp       [2];
+    logic signed [1:0]  error_kp_round [2];
     logic signed [16:0] integ_sum      [2];
     logic signed [14:0] integ_next     [2];
 
@@ -271,7 +272,8 @@ module msd_tracking_x8 (
 
             error_ki[pipe]       = error[pipe] >>> loop_ki;
             error_ki_round[pipe] = round_up(error[pipe], loop_ki);
-            error_kp[pipe]       = (error[pipe] >>> loop_kp) + round_up(error[pipe], loop_kp);
+            error_kp[pipe]       = error[pipe] >>> loop_kp;
+            error_kp_round[pipe] = round_up(error[pipe], loop_kp);
             integ_sum[pipe]      = INTEGRAL_NEGATE ? integ[product_channel[pipe]] - error_ki[pipe] - error_ki_round[pipe]
                                                    : integ[product_channel[pipe]] + error_ki[pipe] + error_ki_round[pipe];
 
@@ -290,6 +292,7 @@ module msd_tracking_x8 (
     logic [1:0]         step_slot    [2];
     logic signed [14:0] step_integ   [2];
     logic signed [15:0] step_error   [2];
+    logic               step_round   [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -302,6 +305,7 @@ module msd_tracking_x8 (
                 step_slot[pipe]    <= '0;
                 step_integ[pipe]   <= '0;
                 step_error[pipe]   <= '0;
+                step_round[pipe]   <= '0;
             end
         end else begin
             for (int c = 0; c < 8; c++) begin
@@ -321,6 +325,7 @@ module msd_tracking_x8 (
                 step_slot[pipe]    <= product_slot[pipe];
                 step_integ[pipe]   <= integ_next[pipe];
                 step_error[pipe]   <= error_kp[pipe];
+                step_round[pipe]   <= error_kp_round[pipe][0];
             end
         end
     end
@@ -335,8 +340,8 @@ module msd_tracking_x8 (
 
     always_comb begin
         for (int pipe = 0; pipe < 2; pipe++) begin
-            step_sum[pipe] = PROPORTIONAL_NEGATE ? step_integ[pipe] - step_error[pipe]
-                                                 : step_integ[pipe] + step_error[pipe];
+            step_sum[pipe] = PROPORTIONAL_NEGATE ? step_integ[pipe] - step_error[pipe] - $signed({1'b0, step_round[pipe]})
+                                                 : step_integ[pipe] + step_error[pipe] + $signed({1'b0, step_round[pipe]});
 
             if (step_sum[pipe] > 17'sd16383) begin
                 step_next[pipe] = 16'sd16383;
