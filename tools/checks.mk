@@ -7,10 +7,10 @@ CELL_MODELS ?= $(KIT)/libs.ref/sky130_fd_sc_hd/verilog
 CELL_SIM    := -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 .PHONY: checks checks-fails clock-report clock-report-trial clock-report-fails \
-        scan-shift scan-shift-fails reset-x reset-x-fails
+        scan-shift scan-shift-fails reset-x reset-x-fails fifo-reset fifo-reset-fails
 
-checks: clock-report scan-shift reset-x
-checks-fails: clock-report-fails scan-shift-fails reset-x-fails
+checks: clock-report scan-shift reset-x fifo-reset
+checks-fails: clock-report-fails scan-shift-fails reset-x-fails fifo-reset-fails
 
 # ------------------------------------------------------------------
 # Clock report
@@ -121,3 +121,33 @@ reset-x-fails: $(RTL) tests/cases/reset_x_cfg_ack.patch
 	    echo "reset check passed cfg_ack without a reset"; exit 1; fi
 	@grep -m 3 "cfg_ack is X" $(RESET_CASE)/reset_x.log
 	@echo "reset check found cfg_ack unknown"
+
+# ------------------------------------------------------------------
+# Core reset across FIFO pushes
+# ------------------------------------------------------------------
+
+# The reset and output units of both levels, with a setup and hold
+# window on the FIFO's clk_core side
+FIFO_RESET_RTL  := rtl/msd_core_reset.sv rtl/msd_reset_sync.sv rtl/msd_reset_cross.sv rtl/msd_sync.sv \
+                   rtl/msd_output.sv rtl/msd_async_fifo.sv rtl/msd_sram_1024x8.sv
+FIFO_RESET_CASE := $(CHECKS_DIR)/fifo_reset_case
+
+# $(1) RTL files, $(2) log
+FIFO_RESET = mkdir -p $(dir $(2)) && \
+    $(SIMULATOR) sim --top fifo_core_reset_tb --threads $(THREADS) --seed $(SEED) \
+    tests/fifo_core_reset_tb.sv $(1) sim/*.v > $(2) 2>&1
+
+fifo-reset: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv
+	@$(call FIFO_RESET,$(FIFO_RESET_RTL),$(CHECKS_DIR)/fifo_reset/fifo_reset.log); status=$$?; \
+	    grep "fifo_core_reset" $(CHECKS_DIR)/fifo_reset/fifo_reset.log; exit $$status
+
+# A core reset asserted at once must leave the east port wrong
+fifo-reset-fails: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv tests/cases/core_reset_async.patch
+	rm -rf $(FIFO_RESET_CASE) && mkdir -p $(FIFO_RESET_CASE)
+	cp -r rtl $(FIFO_RESET_CASE)/rtl
+	patch -s -d $(FIFO_RESET_CASE) -p1 < tests/cases/core_reset_async.patch
+	@if $(call FIFO_RESET,$(addprefix $(FIFO_RESET_CASE)/,$(FIFO_RESET_RTL)),$(FIFO_RESET_CASE)/fifo_reset.log); then \
+	    echo "FIFO reset test passed a core reset asserted at once"; exit 1; fi
+	@grep -m 3 "fifo_core_reset: FAIL at" $(FIFO_RESET_CASE)/fifo_reset.log
+	@grep "left the east port wrong" $(FIFO_RESET_CASE)/fifo_reset.log
+	@echo "FIFO reset test found the core reset reaching the write pointer between edges"
