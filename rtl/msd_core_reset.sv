@@ -22,17 +22,13 @@ module msd_core_reset (
         .data_out (flushed_sync)
     );
 
-    // Release on the second rising edge once the flush is seen
-    always_ff @(posedge clk or negedge rst_n_in) begin
-        if (!rst_n_in) begin
-            first_stage  <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage <= 1'b1;
-            if (first_stage && flushed_sync) begin
-                second_stage <= 1'b1;
-            end
-        end
+    // Both edges of the reset are taken on clk_core. An asynchronous
+    // assertion would change the D inputs of the FIFO's write pointer and
+    // of the register port between their clock edges, and neither is
+    // reset with the core. The release also waits for the flush.
+    always_ff @(posedge clk) begin
+        first_stage  <= rst_n_in;
+        second_stage <= first_stage && (second_stage || flushed_sync);
     end
 
     assign rst_n_out = scan_mode ? rst_n_in : second_stage;
