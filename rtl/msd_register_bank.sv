@@ -160,7 +160,6 @@ module msd_register_bank #(
         if (!rst_n) begin
             state           <= ACCESS_IDLE;
             core_ack        <= 1'b0;
-            core_rdata      <= '0;
             chan_enable     <= DEFAULT_ENABLE;
             chan_clear      <= '0;
             loop_kf         <= DEFAULT_KF;
@@ -181,10 +180,6 @@ module msd_register_bank #(
                     if (start) begin
                         access_index <= port_addr[3:0];
                         access_wdata <= port_wdata;
-
-                        if (!port_write) begin
-                            core_rdata <= read_value;
-                        end
 
                         if (write_enable_direct) begin
                             chan_enable <= port_wdata[7:0];
@@ -231,6 +226,14 @@ module msd_register_bank #(
                     state <= ACCESS_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Read data is kept through a core reset, so that an acknowledge
+    // already on its way to clk_cfg carries the value that was read
+    always_ff @(posedge clk) begin
+        if (start && !port_write) begin
+            core_rdata <= read_value;
         end
     end
 
