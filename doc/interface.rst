@@ -212,8 +212,7 @@ latencies in cycles of the receiving clock.
 reset          own domain                           other domains
 ============== ==================================== ==============================================================
 ``rst_core_n`` all processing state, registers and  ``fs_valid`` low within 3 clk_fs cycles and the FIFO emptied;
-               pointers cleared, samples dropped    ``cfg_ack`` stays low for a request until the core is out of
-                                                    reset
+               pointers cleared, samples dropped    a register request is acknowledged as given below
 ``rst_fs_n``   FIFO read side cleared,              the FIFO's clk_core side emptied within 3 clk_core cycles, so
                ``fs_valid`` low                     the decisions in the FIFO (8 at most) and up to 2 in transit
                                                     are lost; decisions still in the soft-decision rings, and
@@ -228,6 +227,19 @@ except that their own domain's reset clears them at once.
 After ``rst_core_n`` the registers hold their reset values, so every
 channel is enabled with the standard waveforms.
 
+``rst_core_n`` is sampled on rising clk_core edges for assertion as well
+as release, and the core reset acts at the second rising edge after the
+fall. Until then the core runs on, so a frequency word can still leave
+the west port at the first edge. A register request that is up when
+``rst_core_n`` falls is handled in one of two ways:
+
+- If the core acknowledged it before its reset acted, ``cfg_ack`` rises
+  by the third rising clk_cfg edge after the fall. A read returns the
+  value read before the reset. A write was done before the reset, which
+  then sets the register back.
+- Otherwise ``cfg_ack`` stays low until the core is out of reset, and
+  the request is served on the reset values.
+
 The first transfer accepted after each reset is given in the following
 table. The release is sampled on rising edges of the domain's clock; the
 logic leaves reset at the second rising edge after the reset port rises.
@@ -236,7 +248,7 @@ logic leaves reset at the second rising edge after the reset port rises.
 reset          first accepted transfer
 ============== =====================================================================================
 ``rst_core_n`` the sample at ``smp_*`` in the clk_core cycle that follows the second rising edge
-               after the release, once the clk_fs side has emptied the FIFO (at most 4 clk_fs
+               after the release, once the clk_fs side has emptied the FIFO (at most 6 clk_fs
                cycles after ``rst_core_n`` fell, so within a reset of the minimum width)
 ``rst_fs_n``   the soft decision presented in the clk_fs cycle that follows the second rising edge
                after the release

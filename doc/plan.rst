@@ -555,20 +555,50 @@ runs to the end and its soft decisions are delivered.
 10. Resets
 ==========
 
-Each domain has its own reset port, asserted asynchronously and released
-through a two-stage reset synchronizer of that domain. ``scan_mode``
-bypasses the synchronizers so that test controls the resets directly. A
-reset that acts in another domain reaches it through a two-stage
-synchronizer of that domain, on both edges, so every flop changes on its
-own clock's edge. The effects and latencies are given in
-*Fleurance-MSD interface*.
+Each domain has its own reset port, released through a two-stage reset
+synchronizer of that domain. ``rst_fs_n`` and ``rst_cfg_n`` are asserted
+asynchronously. ``scan_mode`` bypasses the synchronizers so that test
+controls the resets directly. A reset that acts in another domain reaches
+it through a two-stage synchronizer of that domain, on both edges, so
+every flop changes on its own clock's edge. The effects and latencies are
+given in *Fleurance-MSD interface*.
+
+The core reset is asserted on clk_core edges as well. Its synchronizer
+has no asynchronous reset: the first stage samples ``rst_core_n``, and
+the second stage falls at the edge after the first one falls, so the core
+reset acts at the second clk_core edge after ``rst_core_n`` falls. Several
+flops that the core reset does not clear have core flops in their input
+cones, and an asynchronous assertion would change those inputs between
+their clock edges. The following table lists them.
+
+================================= ============= ===============================================
+flop                              reset         input from the core
+================================= ============= ===============================================
+FIFO write pointer (binary, Gray) ``rst_fs_n``  push, from the read stages of the output region
+FIFO entries                      none          push, with its channel and soft decision
+acknowledge synchronizer, clk_cfg ``rst_cfg_n`` the core's acknowledge
+``cfg_rdata``                     ``rst_cfg_n`` the core's read data
+regional clock-gate latches       none          gate enables, which the core reset sets to 1
+SRAM input registers              none          enables, addresses and write data
+================================= ============= ===============================================
+
+The west port's output registers are core flops, but their receiver is
+outside the block, so they too change only on clk_core edges. The data
+registers of the metric lanes carry no reset and are qualified by valid
+flags that the core reset clears.
+
+The core's read data register holds the value of the last read through a
+core reset. An acknowledge that is already in the clk_cfg synchronizer
+when the reset acts therefore carries the value that was read.
 
 The FIFO write pointer is never reset by ``rst_core_n``. When the core is
 reset, the clk_fs side learns of it through its synchronizer, holds
 ``fs_valid`` low and empties the FIFO by moving its read pointer up to the
 write pointer in one step, and only then lets the core out of reset. The
-jump is safe because the core writes nothing while it is held in reset and
-its copy of the read pointer settles before the release. Outside a core
+core can push up to two decisions after ``rst_core_n`` falls, at the two
+edges before its reset acts, and the flush removes them too. The jump is
+safe because the core writes nothing while it is held in reset and its
+copy of the read pointer settles before the release. Outside a core
 reset each pointer moves by one Gray step at a time, and no word that was
 never a decision is ever presented. While ``rst_fs_n`` is also low the
 FIFO counts as emptied, so a power-up with every reset low cannot
