@@ -119,7 +119,7 @@ reason = "FIFO words, read in clk_fs only where the synchronized write pointer s
 scheme = "other"
 from   = ["rst_core_n"]
 to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
-reason = "core reset synchronizer, asserted at once and released on clk_core, whose second stage also waits for the synchronized flush flag"
+reason = "core reset synchronizer without an asynchronous reset, asserted and released on clk_core edges so that flops outside the core reset, which have core flops in their input cones, never see it act between edges; its second stage also waits for the synchronized flush flag on release"
 
 [[crossing]]
 scheme = "reset"
