@@ -358,8 +358,11 @@ ci:
 # stage, the spare stage, the spare check and its refusal of a bad
 # layout, the scan rule's refusal of a flop outside the chains, and the
 # equivalence of the netlist with spares (ci-spares-eco,
-# tools/spares.mk)
-ci-release: function lanes-check place equivalence early check-floorplan check-floorplan-fails ci-spares-eco
+# tools/spares.mk). The unit test of the core reset across FIFO pushes
+# and its refusal of the reset asserted at once run here for both
+# levels, whose reset and output units are shared.
+ci-release: function lanes-check fifo-reset fifo-reset-fails place equivalence early check-floorplan \
+            check-floorplan-fails ci-spares-eco
 
 # The derivative: function checks, flow through placement, equivalence,
 # its early sign-off in every mode and its floorplan and scan check
