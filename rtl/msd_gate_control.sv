@@ -34,8 +34,10 @@ module msd_gate_control (
 
     // An enable set at edge t lets its gate pass edge t+1. The gates stay
     // open during reset, so that every region sees clock edges while its
-    // reset is asserted, also in a simulator that starts from zero.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // reset is asserted, also in a simulator that starts from zero. The
+    // reset is taken on the clock edge, so that the gates' latches never
+    // see an enable change while they are closed.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             gate_enable <= 4'b1111;
         end else begin

@@ -105,8 +105,6 @@ module msd_output (
             last_channel   <= 3'd7;
             stage1_valid   <= 1'b0;
             stage1_channel <= '0;
-            stage2_valid   <= 1'b0;
-            stage2_channel <= '0;
         end else begin
             for (int channel = 0; channel < 8; channel++) begin
                 if (chan_clear[channel]) begin
@@ -122,6 +120,17 @@ module msd_output (
 
             stage1_valid   <= issue && !chan_clear[pick_channel];
             stage1_channel <= pick_channel;
+        end
+    end
+
+    // The second stage drives the FIFO's write side, whose flops the core
+    // reset does not clear, so it is reset on the clock edge. The reset
+    // tree's clear then reaches no flop of the write side between edges.
+    always_ff @(posedge clk_g4) begin
+        if (!rst_n) begin
+            stage2_valid   <= 1'b0;
+            stage2_channel <= '0;
+        end else begin
             stage2_valid   <= stage1_valid && !chan_clear[stage1_channel];
             stage2_channel <= stage1_channel;
         end

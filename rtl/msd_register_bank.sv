@@ -161,7 +161,6 @@ module msd_register_bank #(
             state           <= ACCESS_IDLE;
             core_ack        <= 1'b0;
             chan_enable     <= DEFAULT_ENABLE;
-            chan_clear      <= '0;
             loop_kf         <= DEFAULT_KF;
             loop_kp         <= DEFAULT_KP;
             loop_ki         <= DEFAULT_KI;
@@ -206,7 +205,6 @@ module msd_register_bank #(
                 ACCESS_STROBE: begin
                     if (clear_gate_open) begin
                         chan_enable <= access_wdata[7:0];
-                        chan_clear  <= access_wdata[7:0] & ~chan_enable;
                     end else begin
                         coef_write <= 1'b1;
                     end
@@ -214,7 +212,6 @@ module msd_register_bank #(
                 end
 
                 ACCESS_FINISH: begin
-                    chan_clear      <= '0;
                     coef_write      <= 1'b0;
                     coef_gate_open  <= 1'b0;
                     clear_gate_open <= 1'b0;
@@ -226,6 +223,20 @@ module msd_register_bank #(
                     state <= ACCESS_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Channel clears
+    // They reach the FIFO's write side, whose flops the core reset does
+    // not clear, so they are reset on the clock edge and never change
+    // between edges.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            chan_clear <= '0;
+        end else if (state == ACCESS_STROBE && clear_gate_open) begin
+            chan_clear <= access_wdata[7:0] & ~chan_enable;
+        end else if (state == ACCESS_FINISH) begin
+            chan_clear <= '0;
         end
     end
 

@@ -33,16 +33,21 @@ module msd_sram_1024x8 (
         .dout1  (macro_dout)
     );
 
-    // Read data registered on arrival
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             read_pending <= 1'b0;
-            rd_data      <= '0;
         end else begin
             read_pending <= rd_en & ~scan_mode;
-            if (read_pending) begin
-                rd_data <= macro_dout;
-            end
+        end
+    end
+
+    // Read data registered on arrival. It feeds the output FIFO's entries,
+    // which the core reset does not clear, so it is reset on the edge.
+    always_ff @(posedge rd_clk) begin
+        if (!rd_rst_n) begin
+            rd_data <= '0;
+        end else if (read_pending) begin
+            rd_data <= macro_dout;
         end
     end
 

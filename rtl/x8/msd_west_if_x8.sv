@@ -47,7 +47,9 @@ module msd_west_if_x8 (
     // Channel and word load only with a valid word. The tracking side
     // can present a word that a clear then cancels, and the port must
     // hold the last word's values between words.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The core reset is taken on the clock edge, so that the port's
+    // outputs change only on edges.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             frq_valid   <= 1'b0;
             frq_channel <= '0;
