@@ -48,3 +48,58 @@ measure-queues:
 	    printf '%-28s rc %s  %s\n' $$run "$$(cat $(QUEUE_DIR)/$$run.rc)" \
 	        "$$(grep -h 'BENCH PASS\|BENCH FAIL\|PROBE' $(QUEUE_DIR)/$$run.log | sed 's/fleurance_msd_tb.dut.//' | tr '\n' ' ')"; \
 	done | tee $(QUEUE_DIR)/summary.txt
+
+# ------------------------------------------------------------------
+# Measurement tests of the testbench
+# ------------------------------------------------------------------
+
+# These tests are in no design file's runs, so sign-off never runs
+# them. Each target runs at most MEASURE_JOBS simulators at once, keeps
+# each run's log, prints the MEASURE lines and fails if any run failed.
+MEASURE_JOBS ?= 3
+RELEASE_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(1) folder, $(2) RTL files, $(3) runs as comma-joined plusargs
+define measure_runs
+	@printf '%s\n' $(3) | xargs -P $(MEASURE_JOBS) -I RUN sh -c \
+	    '$(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv tb/fleurance_msd_tb.sv \
+	        $(2) sim/*.v -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	        $$(echo "+RUN" | sed "s/,/ +/g") > $(1)/RUN.log 2>&1; echo $$? > $(1)/RUN.rc'
+	@for run in $(3); do \
+	    echo "$$run rc $$(cat $(1)/$$run.rc)"; \
+	    grep -h 'MEASURE\|BENCH FAIL' $(1)/$$run.log | grep -v 'MEASURE offset' | sed 's/^/    /'; \
+	done | tee $(1)/summary.txt
+	@! grep -q 'rc [^0]' $(1)/summary.txt
+endef
+
+# Frequency-word latency with release 1.x's front end at eight lanes,
+# with the loops pulling back by about 2 and 2.5 samples
+LATENCY_DIR  := build/measure_latency
+LATENCY_RUNS := $(foreach early,1.75 2.0,$(foreach seed,1 2 3 4 5 6,test=latency,seed=$(seed),early=$(early)))
+
+measure-latency:
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
+	cp -r rtl $(LATENCY_DIR)/rtl
+	sed -i 's/parameter int LANES = 4/parameter int LANES = 8/' $(LATENCY_DIR)/rtl/fleurance_msd.sv
+	@grep -q "parameter int LANES = 8" $(LATENCY_DIR)/rtl/fleurance_msd.sv
+	$(call measure_runs,$(LATENCY_DIR),$(LATENCY_DIR)/rtl/*.sv,$(LATENCY_RUNS))
+
+# Periods that the timing loop follows at the reset gains, on the list
+# and in steps of 0.002 samples, at both levels
+PERIODS_DIR  := build/measure_periods
+PERIODS_RUNS := $(foreach seed,1 2 3 4,test=periods,seed=$(seed)) \
+                $(foreach seed,1 2 3 4 5 6 7 8,test=periods,seed=$(seed),period_first=4.000,period_step=0.002)
+
+measure-periods:
+	rm -rf $(PERIODS_DIR) && mkdir -p $(PERIODS_DIR)/release $(PERIODS_DIR)/x8
+	$(call measure_runs,$(PERIODS_DIR)/release,$(RELEASE_RTL),$(PERIODS_RUNS))
+	$(call measure_runs,$(PERIODS_DIR)/x8,$(X8_RTL),$(PERIODS_RUNS))
+
+# rst_fs_n released at 160 offsets around the release of rst_core_n
+OVERLAP_DIR  := build/measure_overlap
+OVERLAP_RUNS := $(foreach seed,1 2 3 4 5 6 7 8,test=reset_overlap,seed=$(seed))
+
+measure-overlap:
+	rm -rf $(OVERLAP_DIR) && mkdir -p $(OVERLAP_DIR)/release $(OVERLAP_DIR)/x8
+	$(call measure_runs,$(OVERLAP_DIR)/release,$(RELEASE_RTL),$(OVERLAP_RUNS))
+	$(call measure_runs,$(OVERLAP_DIR)/x8,$(X8_RTL),$(wordlist 1,2,$(OVERLAP_RUNS)))
