@@ -391,12 +391,14 @@ LANES = 8 and a new build.
 ----------------------------------------------
 
 The frequency word leaves at most 18 cycles after a symbol's last sample at
-the rates accepted with 4 lanes. With LANES = 8, eight channels at full
-load and a symbol period of exactly 4.000 samples, the interpolator has no
-spare capacity while the timing loops pull in, and the latency reaches
-about 27 cycles (*Fleurance-MSD detector specification*, section 5.3). The
-18-cycle limit then holds only for locked channels whose periods are 4.005
-samples or more. One channel at full load keeps 12 to 13 cycles.
+the rates accepted with 4 lanes. With LANES = 8 and full load the
+interpolator has no spare capacity, and the latency has no bound
+(*Fleurance-MSD detector specification*, section 5.3). Eight channels with
+a symbol period of exactly 4.000 samples, whose timing loops pull their
+phases back by about two samples, reached 43 cycles, and most of their
+words still take 27 cycles once the loops have locked. One channel at full
+load takes 12 cycles plus the outputs that its timing steps have added and
+not yet taken back.
 
 10.3 Frequency word between words after a clear
 -----------------------------------------------

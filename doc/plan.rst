@@ -287,13 +287,18 @@ the cycles in which the interpolator serves other channels. An output that
 a backward timing step adds can only be caught up in a cycle without a new
 sample, so the wait depends on the spare capacity of the interpolator. At
 the rates accepted with 4 lanes (half a sample per cycle) every channel's
-wait is short. With 8 lanes and eight channels at full load there is no
-spare capacity while the timing loops pull in, and with a symbol period of
-exactly 4.000 samples, so the latency then rests on the timing loops'
-phase excursions. Eight channels that pull their phases back together
-reach 32 to 35 cycles at 8 lanes, while one channel at full load keeps
-14 cycles (run r16). The full-rate derivative (section 15) therefore has
-two issue pipes.
+wait is short.
+
+With 8 lanes and eight channels at full load the interpolator has no spare
+capacity. Each word then leaves when the waiting order of section 3.2
+serves its symbol's last output, and the latency follows the timing loops'
+phase excursions without a bound. Up to 43 cycles were measured with
+eight channels whose loops pulled their phases back by about two samples.
+With a period of exactly 4.000 samples the backlog does not drain, so most
+words still take 27 cycles once the loops have locked. One channel at full
+load takes 12 cycles plus its lag, which is the number of outputs that
+backward timing steps have added and forward steps have not yet taken
+back. The full-rate derivative (section 15) therefore has two issue pipes.
 
 6. Metric lanes
 ===============
