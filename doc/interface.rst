@@ -49,7 +49,9 @@ its channel's ring is full (section 7).
 
 The accepted rates depend on ``LANES``, as shown in the following table. A
 channel's symbol period must be 4.000 samples or more in the clk_core
-timebase.
+timebase. At the reset value of LOOP_GAIN the timing loop follows periods
+from 4.000 to 4.012 samples. At longer periods it slips symbols, and at
+4.020 samples 2 to 4% of the decisions are wrong.
 
 ====== =============================== ===============================
 LANES  sustained symbol rate, all      samples per cycle, all channels
@@ -298,7 +300,7 @@ item                                    with the derivative
 ======================================= =======================================================
 CAPABILITY                              0x0000_0188 (8 lanes, 8 channels, revision 1)
 accepted rate                           one sample in every cycle over all channels, with every
-                                        channel's symbol period 4.000 samples or more and each
+                                        channel's symbol period as section 2 gives and each
                                         channel's samples spread evenly, within one cycle of its
                                         share of the cycles (for example, channels in turn)
 frequency-word latency                  at most 18 cycles from the symbol's last sample, at

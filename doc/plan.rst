@@ -156,9 +156,11 @@ first requesting channel in that order is served. Then the served channel
 and the channels without a request move to the back of the order, in the
 order in which they stood. Round robin was not used because a channel
 with an extra output would then wait a whole round of eight cycles for
-each output. The interpolator follows a channel whose symbol period is
-4.000 input samples or longer. A faster channel at full load fills its
-ring, and samples are dropped by the rule of section 3.1.
+each output. At full load the interpolator keeps up with a channel whose
+symbol period is 4.000 input samples or longer. A faster channel fills
+its ring, and samples are dropped by the rule of section 3.1. The periods
+that the timing loop follows are given in *Fleurance-MSD interface*,
+section 2.
 
 The last sample of a symbol is the last input sample that its
 interpolation uses: the newest tap of the symbol's fourth output.
