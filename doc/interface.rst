@@ -271,6 +271,16 @@ reset          first accepted transfer
                release is acknowledged normally
 ============== =====================================================================================
 
+The ``rst_core_n`` row also holds when ``rst_fs_n`` is low at the same
+time, unless ``rst_fs_n`` is released more than 2 clk_fs cycles and less
+than 5 clk_fs cycles plus one clk_core cycle before ``rst_core_n``. In
+that window the clk_fs side leaves its reset while the core is still
+held, takes the core as running until its synchronizer sees
+``rst_core_n`` low, and then empties the FIFO again. The core waits for
+that second flush, so its first sample comes up to 2 clk_fs cycles plus
+one clk_core cycle later than the row gives, which is 4 clk_core cycles
+with clk_core at 90 MHz and clk_fs at 50 MHz.
+
 9. Transmitter model
 ====================
 
