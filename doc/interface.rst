@@ -49,7 +49,9 @@ its channel's ring is full (section 7).
 
 The accepted rates depend on ``LANES``, as shown in the following table. A
 channel's symbol period must be 4.000 samples or more in the clk_core
-timebase.
+timebase. At the reset value of LOOP_GAIN the timing loop follows periods
+from 4.000 to 4.012 samples. At longer periods it slips symbols, and at
+4.020 samples 2 to 4% of the decisions are wrong.
 
 ====== =============================== ===============================
 LANES  sustained symbol rate, all      samples per cycle, all channels
@@ -269,6 +271,16 @@ reset          first accepted transfer
                release is acknowledged normally
 ============== =====================================================================================
 
+The ``rst_core_n`` row also holds when ``rst_fs_n`` is low at the same
+time, unless ``rst_fs_n`` is released more than 2 clk_fs cycles and less
+than 5 clk_fs cycles plus one clk_core cycle before ``rst_core_n``. In
+that window the clk_fs side leaves its reset while the core is still
+held, takes the core as running until its synchronizer sees
+``rst_core_n`` low, and then empties the FIFO again. The core waits for
+that second flush, so its first sample comes up to 2 clk_fs cycles plus
+one clk_core cycle later than the row gives, which is 4 clk_core cycles
+with clk_core at 90 MHz and clk_fs at 50 MHz.
+
 9. Transmitter model
 ====================
 
@@ -298,7 +310,7 @@ item                                    with the derivative
 ======================================= =======================================================
 CAPABILITY                              0x0000_0188 (8 lanes, 8 channels, revision 1)
 accepted rate                           one sample in every cycle over all channels, with every
-                                        channel's symbol period 4.000 samples or more and each
+                                        channel's symbol period as section 2 gives and each
                                         channel's samples spread evenly, within one cycle of its
                                         share of the cycles (for example, channels in turn)
 frequency-word latency                  at most 18 cycles from the symbol's last sample, at
