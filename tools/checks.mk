@@ -135,7 +135,7 @@ FIFO_RESET_CASE := $(CHECKS_DIR)/fifo_reset_case
 # $(1) RTL files, $(2) log
 FIFO_RESET = mkdir -p $(dir $(2)) && \
     $(SIMULATOR) sim --top fifo_core_reset_tb --threads $(THREADS) --seed $(SEED) \
-    tests/fifo_core_reset_tb.sv $(1) sim/*.v > $(2) 2>&1
+    tests/fifo_core_reset_tb.sv $(1) sim/*.v $(CELL_SIM) > $(2) 2>&1
 
 fifo-reset: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv
 	@$(call FIFO_RESET,$(FIFO_RESET_RTL),$(CHECKS_DIR)/fifo_reset/fifo_reset.log); status=$$?; \
