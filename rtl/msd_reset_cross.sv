@@ -19,6 +19,14 @@ module msd_reset_cross (
         .data_out (synced)
     );
 
-    assign rst_n_out = scan_mode ? rst_n_in : synced;
+    // Test drives the reset straight from its pin. The bypass is a kit
+    // mux, so that the timer's case analysis on scan_mode closes the
+    // pin's path into the reset tree in functional mode.
+    sky130_fd_sc_hd__mux2_1 u_bypass (
+        .A0 (synced),
+        .A1 (rst_n_in),
+        .S  (scan_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

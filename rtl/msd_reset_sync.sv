@@ -23,7 +23,14 @@ module msd_reset_sync (
         end
     end
 
-    // Test drives the reset straight from its pin
-    assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+    // Test drives the reset straight from its pin. The bypass is a kit
+    // mux, so that the timer's case analysis on scan_mode closes the
+    // pin's path into the reset tree in functional mode.
+    sky130_fd_sc_hd__mux2_1 u_bypass (
+        .A0 (second_stage),
+        .A1 (rst_n_in),
+        .S  (scan_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -118,8 +118,8 @@ reason = "FIFO words, read in clk_fs only where the synchronized write pointer s
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n"]
-to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
-reason = "core reset synchronizer without an asynchronous reset, asserted and released on clk_core edges so that flops outside the core reset, which have core flops in their input cones, never see it act between edges; its second stage also waits for the synchronized flush flag on release"
+to     = ["u_core_reset.first_stage"]
+reason = "first stage of the core reset synchronizer, which has no asynchronous reset: the reset is asserted and released on clk_core edges so that flops outside the core reset, which have core flops in their input cones, never see it act between edges; the second stage, on the same clock, also waits for the synchronized flush flag on release"
 
 [[crossing]]
 scheme = "reset"
