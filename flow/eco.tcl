@@ -49,6 +49,54 @@ proc misses {setup_margin hold_margin} {
 set before [misses $eco_setup_margin $eco_hold_margin]
 puts "eco: $before endpoints or pins under the margins on the routed block"
 
+# Drivers whose loads break the slew limit on the extracted wires, the
+# port buffers kept aside. The repair below sees the routes' estimate,
+# which read two long nets of run r24 at a slew under the limit where
+# the extraction read 0.84 and 0.85 ns against 0.75 ns.
+proc slew_drivers {} {
+    global slow_scenes fast_scenes
+    set block [ord::get_db_block]
+    with_output_to_variable report {
+        report_check_types -max_slew -violators -scenes [concat $slow_scenes $fast_scenes] -digits 4
+    }
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver ne "" && ![$driver isDoNotTouch] && $driver ni $drivers} {
+            lappend drivers $driver
+        }
+    }
+    return $drivers
+}
+
+# The same cell at the smallest drive of at least twice the present one
+proc stronger {master} {
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} {
+        return ""
+    }
+    for {set size [expr {2 * $drive}]} {$size <= 16} {incr size} {
+        set candidate [[ord::get_db] findMaster "${base}_$size"]
+        if {$candidate ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+set weak_drivers [slew_drivers]
+puts "eco: [llength $weak_drivers] drivers under the slew limit on the extracted wires"
+
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
@@ -78,7 +126,19 @@ if {$before > 0} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    foreach inst $weak_drivers {
+        set master [stronger [$inst getMaster]]
+        if {$master eq ""} continue
+        puts "eco: [$inst getName] from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        $inst setPlacementStatus PLACED
+    }
+
+    # The buffers that this repair adds are routed after it, and on run
+    # r24 two of their nets read 25% more slew once extracted than the
+    # routes' estimate had given, so the repair keeps 30% in hand
+    set eco_slew_margin 30
+    repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -right $place_padding

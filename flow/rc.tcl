@@ -25,17 +25,22 @@ foreach {layer slow_c     slow_r     fast_c     fast_r} {
     }
 }
 
-# Via resistance in kohm a cut
+# Via resistance in kohm a cut, the kit's figures. The technology LEF
+# has none, so each cut layer of the database gets it too, in ohms,
+# for the extraction of the later stages. With 0.38 and 0.006 ohm for
+# via3 and via4, a clock trunk that changes track through about two
+# hundred single via3 cuts read a third of its resistance (run r22).
 foreach {via resistance} {
-        mcon   9.249e-03
-        via    4.500e-03
-        via2   3.369e-03
-        via3   3.766e-04
-        via4   5.800e-06
+        mcon   9.3e-03
+        via    4.5e-03
+        via2   3.41e-03
+        via3   3.41e-03
+        via4   3.8e-04
 } {
     foreach scene [concat $slow_scenes $fast_scenes] {
         set_layer_rc -corner $scene -via $via -resistance $resistance
     }
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {$resistance * 1000.0}]
 }
 
 foreach scene [concat $slow_scenes $fast_scenes] {
