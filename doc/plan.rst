@@ -16,7 +16,7 @@ a correction word to the channelizer's NCO.
 
 The block is one flat level, ``fleurance_msd``, on sky130 (sky130_fd_sc_hd
 with the kit's SRAM macros). It holds seven SRAMs and, at 4 lanes, about
-56,000 synthesized and 83,000 routed cells, against the first estimate of
+56,000 synthesized and 81,000 routed cells, against the first estimate of
 37,000. The ports, the register map and the reset behaviour are given in
 *Fleurance-MSD interface*.
 
@@ -754,14 +754,16 @@ the gated regions, are ordinary scan_clk paths with the skew of the roots'
 trees, and the reset ports act on the flops through the bypass. Capture
 is timed with scan_clk at 40 ns, the uncertainty and derates of the other
 modes, and every timed port, the resets among them, at 50% of scan_clk
-with a minimum of 0 (constraints/capture.sdc). The Liberty of the sky130
-scan flops gives D's setup and hold no condition on SCE, so the shift
-timing of release 1.0 already timed the D paths between the roots on
-scan_clk, and the flow's hold repair in shift padded them. Capture on the
-release 1.0 database therefore gives the slack of shift: +9.903 ns of
-setup at ss and +0.092 ns of hold at ff, with no failing endpoint (run
-r14). Release 1.1 times capture in its own sign-off configuration, on
-the database of the capture ECO stage.
+with a minimum of 0 (constraints/capture.sdc).
+
+Capture is timed by the capture stage (``eco/capture.tcl``) on a copy of
+the flow's final database, beside func and shift. The stage pads every
+capture path that misses hold or setup with buffers and delay cells on
+its data side and routes only what it changed. Where nothing misses, it
+writes the database unchanged. Few misses are expected, because the
+Liberty of the sky130 scan flops gives D's setup and hold no condition
+on SCE. The flow's shift timing therefore already times the D paths
+between the roots on scan_clk, and its hold repair in shift pads them.
 
 13. Sign-off
 ============
@@ -771,16 +773,24 @@ level's own timing and needs no separate run. The sign-off command checks
 the testbench on the RTL and the netlists, coverage and mutants,
 equivalence, crossings, timing in every mode at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics, the layout, the
-power grid, static IR drop, DRC and LVS. It runs on two configurations:
-fleurance_msd (release 1.0, modes func and shift, on the flow's own
-database) and fleurance_msd_capture (release 1.1, all three modes, on the
-capture ECO's database, with the [frozen] table that holds the ECO to
-sizes and buffers on data paths). The project's own scripts check what it does not
-measure: the clock report (insertion delay, skew and enable slack per
-region, and the gated share of flops), a scan shift simulation through
-every chain, a four-state simulation in which no control output is unknown
-after reset, and the placement check against the floorplan and scan
-targets.
+power grid, static IR drop, DRC and LVS. Release 1.x is signed off by
+the configuration fleurance_msd_spares in the modes func, shift and
+capture, on the layout with spares (section 17.6), and the derivative
+by fleurance_msd_x8 in the same modes. The project's own checks cover
+what the sign-off command does not measure:
+
+* the clock report, with insertion delay, skew and enable slack per
+  region and the gated share of flops
+* a scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after
+  reset
+* the unit test of the core reset across FIFO pushes (``make
+  fifo-reset``), which sweeps the fall of ``rst_core_n`` across the push
+  edge of every write pointer
+* a structural check of the core reset's boundary against the table of
+  section 10 (``make reset-domains``)
+* the placement check against the floorplan and scan targets
+* the spare check against the plan of section 17
 
 The testbench follows the history banks and the slot sequencer cycle by
 cycle from the frequency words, so it predicts every symbol that a full
@@ -801,11 +811,11 @@ cycles later.
 14. RTL freeze
 ==============
 
-The RTL is frozen at commit 94dc505, the last commit that changed a file
-under ``rtl/``. At freeze the block synthesizes to 55,262 cells with
-7,876 registers at LANES = 4, whose area with every flop counted as its
-scan flop is 585,047 um2. From here on an RTL change needs a reason from
-a report, a review or a failing test, given in its commit.
+The RTL was frozen at commit 94dc505. At freeze the block synthesized to
+55,262 cells with 7,876 registers at LANES = 4, whose area with every
+flop counted as its scan flop is 585,047 um2. From then on an RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit.
 
 The trial outline derived from that area with 8% of growth (core
 2,572.78 x 1,716.32 um) gave 49.3% on the routed block of the first full
@@ -813,8 +823,27 @@ pass, because the clock trees, the repairs and the scan-enable tree grew
 the cell area by a third (run r06). The outline was therefore derived
 once more from that routed area (section 11.1) and fixed at a core of
 2,668.00 x 1,778.88 um and a die of 2,688.24 x 1,800.64 um, which the
-floorplan takes as fixed. Synthesis now names the bits of unpacked arrays
+floorplan takes as fixed. Synthesis names the bits of unpacked arrays
 as the sign-off command's RTL reader does, which changes no logic.
+
+Four faults were mended in the RTL after the freeze, each found by a
+failing test, as listed in the following table. The block is laid out
+again from the current RTL on the fixed outline.
+
+========================================= ================================ =====================
+fault                                     fix                              failing test
+========================================= ================================ =====================
+the frequency-word registers took a       both registers load only with a  testbench,
+cancelled word after a channel clear      valid word (section 16)          ``registers`` run
+the loops' shifts rounded towards minus   the shifts round to nearest      testbench, ``loops``
+infinity, so the timing integrator        (sections 2, 5.1 and 5.2)        run
+climbed and the frequency word drifted
+the core reset's asynchronous assertion   the core reset is asserted on    ``make fifo-reset``
+changed the inputs of flops outside it    clk_core edges (section 10)
+between their edges
+a read met by a core reset was            the read data is held through a  testbench, ``resets``
+acknowledged with 0                       core reset (section 10)          run
+========================================= ================================ =====================
 
 15. Full-rate derivative
 ========================
@@ -833,7 +862,7 @@ their targets are those of release 1.x. Its modes are func, shift and
 capture, and capture is timed in the normal flow. The top module is
 ``fleurance_msd`` with ``LANES = 8`` in a top file of its own. The units
 that change are files of their own, and every other unit is shared with
-release 1.x, whose files do not change.
+release 1.x.
 
 This section gives only what differs from sections 2 to 14. Where it is
 silent, those sections hold.
@@ -847,14 +876,13 @@ period T of 4.000 samples, and more while a timing loop steps back,
 because a backward step emits an extra output without taking a sample.
 With one output per cycle there is no spare capacity, so the extra
 outputs of one channel delay all others and only the timing loops'
-phase excursions bound the backlog. Release 1.1's RTL built at
-``LANES = 8`` passed release 1.1's nine testbench runs, with the largest
-latency of 13 to 17 cycles over six seeds of the workload, whose
-channels start at the right timing. With eight channels that pull their
-phases back by about two samples together it reaches 32 to 35 cycles
-against the limit of 18 (run r16). The derivative therefore gives the
-front end a second issue pipe, which leaves about half of its capacity
-spare at full load.
+phase excursions bound the backlog. The block of sections 3 to 14 built
+at ``LANES = 8`` therefore has no bound on the frequency-correction
+latency at full load (section 5.3). With eight channels that pull their
+phases back by about two samples it reaches 43 cycles against the limit
+of 18, and 27 cycles for most words once the loops have locked. The
+derivative therefore gives the front end a second issue pipe, which
+leaves about half of its capacity spare at full load.
 
 15.3 Front end
 --------------
@@ -1031,8 +1059,9 @@ that start together and one channel that pulls its phase back.
 15.8 Accepted rates and arrival order
 -------------------------------------
 
-The accepted range is a symbol period of 4.000 samples or more at every
-channel, at full load, as in release 1.x. With eight lanes a slot starts
+The accepted range at every channel, at full load, is that of release
+1.x: the symbol periods that the timing loop follows, 4.000 to 4.012
+samples at the reset gains (*Fleurance-MSD interface*, section 2). With eight lanes a slot starts
 at the first cycle at which a window is ready and four cycles have
 passed since the last slot started (section 6.4), so the lanes take at
 most one window per 4-cycle slot, which is exactly the symbol rate at a
@@ -1074,9 +1103,9 @@ one round of the sequencer, in which it writes at most one more symbol,
 so the occupancy stays at one or two symbols, plus one for each 32 cycles
 by which a front-end backlog brings a channel's symbols forward. The
 history holds up to six such symbols before it drops one (section 4.3).
-Release 1.1's RTL at eight lanes gave one or two (run r16). The largest
-occupancy measured per channel is recorded in runs/ with each full-load
-run of the derivative.
+The block with one issue pipe at eight lanes gave one or two (run r16).
+The largest occupancy measured per channel is recorded in runs/ with
+each full-load run of the derivative.
 
 15.10 Cells by unit
 -------------------
@@ -1086,12 +1115,13 @@ RTL. Its first synthesis gave 92,597 cells with 10,809 registers (run
 r17), 22% more. The planned size is 140,000 cells, and the sign-off
 command's size check bounds the synthesized count at 1.5 times that,
 210,000 cells. The placed and routed count is recorded, not bounded. The
-units synthesized alone at the slow corner are compared with release
-1.1's in the following table, which replaces the estimate.
+units synthesized alone at the slow corner are compared with those of
+the block with one issue pipe, built at 8 lanes (run r17), in the
+following table, which replaces the estimate.
 
 =================================== ============ ============ ============
-unit                                release 1.1  derivative   estimate of
-                                    at 8 lanes                the increase
+unit                                one pipe,    derivative   estimate of
+                                    8 lanes                   the increase
 =================================== ============ ============ ============
 front end with its interpolator     8,402        18,475       5,000
 correlators with the history queue  15,851       32,271       8,000
@@ -1175,29 +1205,23 @@ reference model is unchanged.
 15.13 RTL freeze and outline
 ----------------------------
 
-The derivative's RTL is frozen at commit eba9970, the last commit that
-changed a file under ``rtl/x8/``, and its testbench at commit 5b955d5.
-The first full pass (run r18) called for no RTL change. Its own checks
-missed only the clock targets, which the tree of section 15.11 meets, and
-its setup misses at ss (0.19 ns at most, on four endpoints) are the
-output-overflow flags, which run from the output unit in G3 to the
-register bank in the interface region across the die and lose the
-interface region's early clock. They are left to closure, whose repair
-or ECO can move the capturing registers' clock or the path's buffers.
-From here on an RTL change needs a reason from a report, a review or a
-failing test.
+The derivative's RTL was frozen at commit eba9970 and its testbench at
+commit 5b955d5. The first full pass (run r18) called for no RTL change.
+Its own checks missed only the clock targets, which the tree of section
+15.11 meets, and its setup misses at ss (0.19 ns at most, on four
+endpoints) are the output-overflow flags, which run from the output
+unit in G3 to the register bank in the interface region across the die
+and lose the interface region's early clock. They close by the late
+clock of section 15.11, with their timing at the register port
+unchanged (runs r22 to r24).
 
-One change followed, from a failing test. The completed testbench's
-pipes run (run r20) cleared a channel while its word sat in the tracking
-unit's output register, and the west port's channel and word then
-changed with ``frq_valid`` low, against section 3 of the interface. The
-derivative has its own west interface since commit 488f91f, whose
-frequency-word registers load only with a valid word. The assertions of
-the derivative's modules start at the first reset since commits 3ccddaa
-to cdb4686, which leave the netlist unchanged. The closure (runs r22 to
-r24) called for no further RTL change, and the output-overflow flags
-close by the late clock of section 15.11 with their timing at the
-register port unchanged.
+The RTL changes after the freeze are those of section 14, made at both
+levels. The derivative's west interface took the word hold of section
+16 first, after the completed testbench's pipes run (run r20) had
+cleared a channel while its word sat in the tracking unit's output
+register. The derivative's assertions start at the first reset, which
+leaves the netlist unchanged. The derivative is laid out again from its
+current RTL on its fixed outline.
 
 The outline is fixed from the routed cell, tap and macro area of the
 first full pass at 46% and 1.5:1, wide, as shown in the following table.
@@ -1214,94 +1238,30 @@ die (10 um margin)                 2,941.70 x 1,969.28 um (5.7930 mm2,
                                    aspect 1.494)
 ================================== ========================================
 
-16. Release 1.2: the west port's word hold
-==========================================
+16. West port word hold
+=======================
 
-Release 1.0 and 1.1 load ``frq_channel`` and ``frq_word`` in every
-clk_core cycle. A channel clear that lands in the cycle after the tracking
-unit took a word of that channel cancels only ``frq_valid``, so the
-cancelled word's channel and value stand on the port with ``frq_valid``
-low until the next word, against *Fleurance-MSD interface*, section 3
-(*Fleurance-MSD integration*, section 10.3; the testbench's ``registers``
-run). Release 1.2 makes the derivative's change at LANES = 4: the west
-interface's 21 frequency-word registers (3 channel, 18 word) load only on
-``track_frq_valid``, and ``frq_valid`` is unchanged. It is made as a
-functional ECO on release 1.1's routed database, so that the floorplan,
-pins, clock trees, scan chains and every start cell stay as released.
-Release 1.1 has no spare cells, so the change is in the base layers.
+The west interface's 21 frequency-word registers (``frq_channel``, 3
+bits, and ``frq_word``, 18 bits) load only with a valid word from the
+tracking unit, while ``frq_valid`` is loaded in every cycle. A word
+that a channel clear cancels in the tracking unit's output register
+therefore never reaches the port, and both outputs keep the last word's
+values between words, as *Fleurance-MSD interface*, section 3,
+requires. The derivative's west interface does the same.
 
-========================= =====================================================
-item                      plan
-========================= =====================================================
-configuration             ``signoff/fleurance_msd_west.toml``
-                          (``fleurance_msd_west``): the locked limits of release
-                          1.2 (release 1.x's, with capture on scan_clk at 40 ns
-                          and every port at 50% as in shift), the shared part,
-                          modes func, shift and capture
-RTL                       release 1.1's files with ``rtl/release_1_2/
-                          msd_west_if.sv`` in place of ``rtl/msd_west_if.sv``,
-                          listed with the testbench in
-                          ``designs/fleurance_msd_west.json``; design.json and
-                          ``rtl/*.sv`` stay release 1.1's
-                          (``make release-check``)
-start                     release 1.1's routed database and DEF, built in the
-                          same run
-patch                     the changed registers' fan-in cones from the 1.2 RTL
-                          synthesized with release 1.1's settings
-                          (``scripts/eco_cones.py``): a load enable in front of
-                          each register, selected by the net that feeds
-                          ``frq_valid``'s register through a buffer of the
-                          patch; the registers keep their names, cells, places,
-                          clock pins and scan connections
-place and route           new cells in free sites beside the cells they
-                          connect; every start cell locked and kept from sizing
-                          and buffering, so that repair works on new cells
-                          only; incremental global and detailed routing of the
-                          changed nets, with the nets that the router moved
-                          besides them counted; antenna check, fill; one
-                          scripted stage (``eco/west``) that saves its database
-kept, by sign-off         ports, pins, pin order, outline, clock tree and the
-                          placement of every start cell, with no exception
-targets                   those of release 1.0 and 1.1 in every mode and corner,
-                          the function bars on the 1.2 RTL with the locked
-                          testbench, equivalence of the final netlist with the
-                          resynthesized 1.2 RTL, SIGNOFF PASS
-hand-off                  release 1.2's views from its database; the port
-                          models compared with release 1.1's
-========================= =====================================================
+17. Spare cells
+===============
 
-The 21 registers sit in the ungated interface region. Their new paths
-launch from the tracking unit's output register in the last gated region
-and from the register bank's channel clears in the interface region, and
-capture at about 1.35 ns of insertion at ss. The select reaches them
-behind the standing path into ``frq_valid``'s register, whose slack at ss
-was +3.28 ns in the flow's timing of release 1.1, through a buffer and an
-inverter, so the patch's paths are the ones to watch at ss. Hold on the
-register's own feedback through the load enable and on the interface
-region's other paths (+0.092 to +0.100 ns at ff in release 1.1) is read
-at ff after routing. The router may also move wires of neighbouring nets
-and of the clock trunk, which the frozen clock-tree item does not
-compare, so the ECO's database is judged again in full: timing in every
-mode and corner, the clock report beside release 1.1's, and the port
-models against release 1.1's. The frequency-correction latency stays at
-16 cycles, since no register is added.
-
-17. Release 1.3: spare cells
-============================
-
-Release 1.2 had to be a base-layer change, because release 1.1 has no
-spare cells, and release 1.2 has none either. Release 1.3 is release
-1.2's routed database with spare cells and their tie cells added, as the
-last base-layer change before tape-out, so that a later change of a few
-gates can be made in metal (met1 to met4 and their vias) with every cell
-in its place. Nothing else changes: the RTL, design file and netlist are
-release 1.2's, and the floorplan, pins, clock trees, scan chains and
-every cell of release 1.2 stay as they are. No metal-only change is
-requested at this release: the spares are placed, tied and checked, and
-the procedure for using them is in *Fleurance-MSD integration*, section
-13.4, not exercised. The plan below is written in
-``eco/spares/plan.toml``, which the spare stage (``eco/spares``) and the
-spare check (``scripts/spare_check.py``) both read.
+The block carries spare cells and their tie cells, so that a later
+change of a few gates can be made in metal (met1 to met4 and their vias)
+with every cell in its place. The spare stage (``eco/spares``) adds them
+to a copy of the capture stage's final database of the same build.
+Nothing else changes: the netlist is the flow's, and the floorplan,
+pins, clock trees, scan chains and every cell of the start stay as they
+are. The plan below is written in ``eco/spares/plan.toml``, which the
+spare stage and the spare check (``scripts/spare_check.py``) both read.
+The procedure for using the spares is given in *Fleurance-MSD
+integration*, section 13.4.
 
 17.1 Detour budget
 ------------------
@@ -1328,10 +1288,15 @@ a detour stays within 0.5 ns only up to about 25 um for every kind (50
 um for a22o_1, inv_4, buf_4, buf_2, nand2_1 and mux2_1). A grid that
 placed every kind within 25 um of every logic cell would need about nine
 times the groups below, some 5 points of utilization, against the
-bound of 46% +-1. The pitch is therefore set by the area: from release
-1.2's 46.28%, the bound of 47% leaves about 34,000 um2, at most about
-260 groups of about 131 um2, and over the logic's 1.9 mm2 a pitch of
-100 um takes about 190 points.
+bound of 46% +-1. The pitch is therefore set by the area. The spares may
+take the bound of 47% less the base utilization of the layout that they
+are placed on, and the base moves by a few tenths of a point from one
+layout to the next. The plan is sized for a base of up to 46.3%, which
+leaves 0.7 points of the 4.746 mm2 core, about 33,000 um2, for at most
+about 250 groups of about 131 um2. Over the logic's 1.9 mm2 a pitch of
+100 um takes about 190 points. The spare check holds the layout with
+spares to the bound (section 17.4).
+
 With every other row shifted by half a pitch, no place of the plane
 lies further than 75 um (Manhattan) from a grid point, where a square
 grid of the same density leaves 100 um; the cover that the spare check
@@ -1340,31 +1305,34 @@ spread of a group's cells round its point. The detour budget is then
 0.5 ns for what the distance adds, and it holds:
 
 * up to 75 um for buf_4 and buf_2 (0.46 and 0.48 ns), the kinds that
-  release 1.1's ECO stage used;
+  the repair stages use;
 * up to 50 um for a22o_1, inv_4, nand2_1, mux2_1 and the delay cell
   (0.38 to 0.43 ns), and at 75 um they add 0.55 to 0.62 ns;
 * not beyond 25 um for nor2_1, a21oi_1, o21ai_1 and xor2_1, which add
   0.79 to 0.85 ns at 75 um.
 
-Which paths a spare fix can serve follows from the slack of func at ss
-in release 1.2's routed block (the spare stage's ``slack_bins.rpt``,
-run r30): a path with at least 1.4 ns of setup slack can take any
-combinational kind at the grid's worst distance (mux2_1 at 75 um:
-0.76 + 0.60 ns); 22,610 of the 23,273 func endpoints (97.2%) have 1.5 ns
-or more. The 533 endpoints with 1.0 to 1.5 ns can take a buffer, an
-inverter or a NAND gate at the grid's worst distance (0.69 to 0.79 ns
-with the own stage), and the 101 with 0.5 to 1.0 ns only a spare within
-about 25 um.
-The 29 endpoints under 0.5 ns, all in the interface region (worst +0.217
-ns), cannot take a detour: a fix there needs a base-layer change.
+Which paths a spare fix can serve follows from their setup slack in
+func at ss, which the spare stage writes in bins for its start
+(``slack_bins.rpt``), as shown in the following table.
+
+================== =============================================================
+setup slack, ss    what a spare fix can use
+================== =============================================================
+1.4 ns or more     any combinational kind at the grid's worst distance (mux2_1
+                   at 75 um: 0.76 + 0.60 ns)
+1.0 to 1.4 ns      a buffer, an inverter or a NAND gate at the grid's worst
+                   distance (0.69 to 0.79 ns with its own stage)
+0.5 to 1.0 ns      a spare within about 25 um
+under 0.5 ns       no detour: a fix needs a base-layer change
+================== =============================================================
 
 Hold: the delay cell dlygate4sd3_1 gives at least 0.39 to 0.44 ns at ff
 into 25 to 100 um of wire (table above), against about 0.05 ns for a
-buf_4. A new path from the interface region, whose tap is early (0.51
-ns at ff against 0.96 to 1.21 ns in the gated regions), into a gated
-region's flop misses hold by about 0.4 ns at ff, in shift as well, since
-the scan flops' D checks do not depend on SCE: one delay cell covers it,
-and two leave margin.
+buf_4. A new path from the interface region, whose tap is about 0.5 ns
+earlier at ff than those of the gated regions, into a
+gated region's flop misses hold by about 0.4 ns at ff, in shift as well,
+since the scan flops' D checks do not depend on SCE. One delay cell
+covers it, and two leave margin.
 
 17.2 Kinds in a group
 ---------------------
@@ -1375,21 +1343,20 @@ Every group has one tie cell, sky130_fd_sc_hd__conb_1, and these spares
 ================= ===== ==========================================================
 cell              count why
 ================= ===== ==========================================================
-a22o_1            2     release 1.2's load enable; also an AND-OR of two terms
-inv_4             1     release 1.2's select complement; a strong inverter
-buf_4             1     release 1.2's select buffer; release 1.1's ECO buffers
-buf_2             2     release 1.1's ECO stage's buffers and resizes; the
-                        commonest buffer of the block
-nand2_1           2     the block's commonest cell (6,843 placed); any gate of
-                        two NANDs, and an inverter with one input on HI
+a22o_1            2     a register's load enable, or an AND-OR of two terms
+inv_4             1     a select's complement, or a strong inverter
+buf_4             1     a select's buffer, or a repair buffer
+buf_2             2     the repair stages' buffers and resizes, the commonest
+                        buffer of the block
+nand2_1           2     the block's commonest cell, any gate of two NANDs, or
+                        an inverter with one input on HI
 nor2_1            2     the usual small fix
 a21oi_1           1     the usual small fix
 o21ai_1           1     the usual small fix
 mux2_1            1     a select without an inverter
 xor2_1            1     a parity or compare fix
 dlygate4sd3_1     1     hold, section 17.1
-sdfrtp_1          1     a flop of the block's flop type (5,460 placed), for new
-                        state
+sdfrtp_1          1     a flop of the block's flop type, for new state
 ================= ===== ==========================================================
 
 The commonest kinds (a22o_1, buf_2, nand2_1, nor2_1) come two to a
@@ -1401,7 +1368,7 @@ Variants of the standard group:
 * port groups: beside the output registers of each edge, in addition to
   the grid, a standard group with six more a22o_1 (eight in all, 183.9
   um2), so that a load enable in front of every output register of an
-  edge (release 1.2's change) can be made of spares;
+  edge can be made of spares;
 * edge groups: standard groups that the stage adds where the grid's
   groups leave logic cells without a kind within the cover (section
   17.4).
@@ -1426,8 +1393,8 @@ of its region's tree and stitches it into a chain, in metal.
 17.4 Placement and capacity
 ---------------------------
 
-The groups' places are found by query from the placed cells of release
-1.2 (``eco/spares/spares.tcl``):
+The groups' places are found by query from the placed cells of the
+start database (``eco/spares/spares.tcl``):
 
 * keep-outs: each SRAM's box grown by its 10 um halo, stretched to the
   die edge behind it and across the channel to its western neighbour in
@@ -1468,27 +1435,27 @@ groups only in G1 to G4; utilization with the spares within 46% +-1.
 17.5 Hand-off tolerance
 -----------------------
 
-Release 1.3's port models are compared with release 1.2's, every arc of
-every port at each corner, within 10 ps. The spares touch no port path:
-no cell of one is moved or sized, and the tie nets are new nets among
-the existing wiring, so a port arc can change only by the coupling and
-detours of nets that the router moved. Release 1.2's ECO moved 7 nets
-besides its own, and its models moved by at most 1.0 ps on the ports
-that it did not change (run r28); 10 ps is ten times that, and a
-fifteenth of release 1.2's tolerance of 150 ps. This tolerance was
-written in the plan before the first comparison was run.
+The port models of the layout with spares are compared with those of its
+start, every arc of every port at each corner, within 10 ps. The spares
+touch no port path: no cell of one is moved or sized, and the tie nets
+are new nets among the existing wiring, so a port arc can change only by
+the coupling and detours of nets that the router moved. A base-layer
+change that moved 7 nets besides its own moved the models of the ports
+that it did not touch by at most 1.0 ps (run r28), and 10 ps is ten
+times that. The tolerance was written in the plan before the first
+comparison was run.
 
 17.6 Kept and judged
 --------------------
 
 ``signoff/fleurance_msd_spares.toml`` (``fleurance_msd_spares``)
-includes the locked limits ``fleurance_msd_spares.limits.toml``
-(release 1.2's) and the shared part, with the modes func, shift and
-capture, release 1.2's design file, release 1.2's resynthesized netlist
-as ``files.synth``, and a ``[frozen]`` table whose start is release
-1.2's final DEF, keeping ports, pins, pin order, outline, clock tree and
-placement. The clock-tree item counts every cell with a clock pin, so
-the spare flops are named under ``except`` with their reason, and
-nothing else is. The targets are release 1.2's in every mode and corner
-and SIGNOFF PASS with a record: a first run with ``--record`` writes the
-figures, and a second compares them.
+includes the locked limits ``fleurance_msd_spares.limits.toml`` and the
+shared part, with the modes func, shift and capture, design.json, the
+flow's synthesized netlist as ``files.synth``, and a ``[frozen]`` table
+whose start is the capture stage's final DEF of the same build, keeping
+ports, pins, pin order, outline, clock tree and placement. The
+clock-tree item counts every cell with a clock pin, so the spare flops
+are named under ``except`` with their reason, and nothing else is. The
+targets are the limits' in every mode and corner and SIGNOFF PASS with a
+record: a first run with ``--record`` writes the figures, and a second
+compares them.
