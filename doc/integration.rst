@@ -7,20 +7,27 @@ Fleurance-MSD integration
 
 Fleurance-MSD is delivered as one flat hard block, ``fleurance_msd``, on
 sky130 with sky130_fd_sc_hd cells and seven SRAM macros, built with
-LANES = 4. In run r12 the die is 2,688.24 x 1,800.64 um, and the core lies
-10.12 um inside the west and east edges and 10.88 um inside the south and
-north edges. Signals route on met1 to met4, and the power grid uses met4
+LANES = 4. The die is 2,688.24 x 1,800.64 um, fixed with the outline,
+and the core lies 10.12 um inside the west and east edges and 10.88 um
+inside the south and north edges. Signals route on met1 to met4, and the power grid uses met4
 and met5. The block has three functional clocks, clk_core (90 MHz), clk_fs
 (50 MHz) and clk_cfg (25 MHz), which are asynchronous to one another, and
 scan_clk (25 MHz) for test. The functions of the ports, the register map
 and the reset rules are given in *Fleurance-MSD interface*.
+
+The block is laid out from its current RTL on that outline, and the
+placement of each layout sets its pin positions, clock latencies and
+scan chains. Where sections 2 to 9 give such figures, they are those of
+the run that they name. The figures of the current layout are those of
+its hand-off views (section 9).
 
 2. Pins
 =======
 
 Every signal pin touches the die edge, and the north edge holds none.
 Positions are pin centres in um from the die's south-west corner along the
-edge, as placed in run r12. West and east pins are met3 rectangles 0.80 um
+edge, as placed in run r12. Placement puts each edge's pins beside their
+logic, so a new layout moves them within the same edge regions. West and east pins are met3 rectangles 0.80 um
 deep and 0.30 um wide (2.00 um deep for the clocks), and south pins are
 met2 rectangles 0.14 um wide and 0.485 um deep. Pins stand on a grid of two
 tracks, which the pitch column gives. The bits of most buses are not in
@@ -206,15 +213,19 @@ grid may drop at most 3% less the block's figure.
 6. Resets
 =========
 
-Each domain has its own active-low reset port, asserted asynchronously and
-released through a two-stage synchronizer of its domain. A reset must be
-held low for at least 4 cycles of every clock, which is 160 ns with
-clk_cfg at 25 MHz. No order is required. At power-up the top can assert
-all three resets together and release them in any order, because the FIFO
-counts as empty while ``rst_fs_n`` is low. The core leaves reset only once
-the clk_fs side has emptied the FIFO, so clk_fs must run during a core
-reset unless ``rst_fs_n`` is low too. ``scan_mode`` must be 0 in
-functional use, because it bypasses every synchronizer.
+Each domain has its own active-low reset port, released through a
+two-stage synchronizer of its domain. ``rst_fs_n`` and ``rst_cfg_n`` are
+asserted asynchronously. ``rst_core_n`` is sampled on clk_core edges for
+assertion as well as release, and the core reset acts at the second
+clk_core edge after the fall, so clk_core must run while ``rst_core_n``
+is low. A reset must be held low for at least 4 cycles of every clock,
+which is 160 ns with clk_cfg at 25 MHz. No order is required. At
+power-up the top can assert all three resets together and release them
+in any order, because the FIFO counts as empty while ``rst_fs_n`` is
+low. The core leaves reset only once the clk_fs side has emptied the
+FIFO, so clk_fs must run during a core reset unless ``rst_fs_n`` is low
+too. ``scan_mode`` must be 0 in functional use, because it bypasses
+every synchronizer.
 
 The effect of each reset asserted alone is given in the following table,
 with latencies in cycles of the receiving clock. The first transfer after
@@ -225,8 +236,10 @@ the domain's clock after the reset port rises.
 reset          its own domain                 other domains
 ============== ============================== ====================================================================
 ``rst_core_n`` processing state, pointers and ``fs_valid`` falls within 3 clk_fs cycles and the FIFO is emptied. A
-               registers back to reset        register request waits for the core to leave reset. The first sample
-               values, samples dropped        is taken once the FIFO is empty, within 4 clk_fs cycles of assertion
+               registers back to reset        register request that meets the reset is acknowledged by the third
+               values, samples dropped        clk_cfg edge after the fall with the value read before it, or once
+                                              the core is out of reset. The first sample is taken once the FIFO is
+                                              empty, at most 6 clk_fs cycles after the fall
 ``rst_fs_n``   FIFO read side cleared,        the FIFO's clk_core side is emptied within 3 clk_core cycles, losing up
                ``fs_valid`` low               to 8 decisions in the FIFO, the one on ``fs_*`` and 2 in transit.
                                               Decisions in the soft-decision rings, and those made meanwhile, stay
@@ -235,11 +248,17 @@ reset          its own domain                 other domains
                low                            and a write not yet acknowledged is done whole or not at all
 ============== ============================== ====================================================================
 
+When ``rst_fs_n`` is released 2 to 5 clk_fs cycles plus one clk_core
+cycle before ``rst_core_n``, the FIFO is emptied twice, and the first
+sample comes up to 2 clk_fs cycles plus one clk_core cycle later than the
+table gives, 4 clk_core cycles at the nominal clocks (*Fleurance-MSD
+interface*, section 8).
+
 7. Test
 =======
 
-The block has full scan in 8 chains of 984 and 985 flops, 7,876 flops in
-all, shifted by scan_clk at 25 MHz. The chains are stitched in the layout
+The block has full scan in 8 chains, shifted by scan_clk at 25 MHz (984
+and 985 flops, 7,876 in all, in run r12). The chains are stitched in the layout
 and exist only in the routed netlists (the RTL ties ``scan_out`` low). The
 test controls are given in the following table.
 
@@ -278,21 +297,23 @@ chain  flops    lockups crossings
 ====== ======== ======= ===========================================
 
 Every chain starts and ends on a flop of a gated clk_core region, whose
-clock lies near the mean arrival. The sign-off slack of the test modes is
-given in the following table (ns; setup includes recovery, hold includes
-removal).
+clock lies near the mean arrival. The sign-off slack of the test modes on
+run r12's layout is given in the following table in ns. Setup includes
+recovery, and hold includes removal.
 
 ====================== ================ ============== ========================================
 mode                   setup, ss        hold, ff       run
 ====================== ================ ============== ========================================
-shift                  +9.903           +0.092         r12, release 1.0
-capture                +9.903           +0.092         r14 (release 1.0 database), r15
+shift                  +9.903           +0.092         r12
+capture                +9.903           +0.092         r14, the capture stage on run r12's
+                                                       layout
 ====================== ================ ============== ========================================
 
 Capture gives the slack of shift because the scan flops' Liberty gives
 the checks of D no condition on SCE, so shift timing covers the D paths
-between the roots as well, and the flow's hold repair in shift padded
-them (run r14).
+between the roots as well, and the flow's hold repair in shift pads
+them. The capture stage repairs any capture path that still misses
+(*Fleurance-MSD detector specification*, section 12).
 
 8. SRAM views
 =============
@@ -309,20 +330,14 @@ pins at ss and ff, the SRAMs' share of the power, and the IR drop with its
 9. Hand-off views
 =================
 
-The views for the top are those of release 1.3. ``make spares-handoff``
-builds them from the database of release 1.3's spare stage
+The views for the top are those of the layout with spares. ``make
+spares-handoff`` builds them from the spare stage's database
 (``build/spares/eco/fleurance_msd.odb``) and its merged GDS, running the
-layout flow, the capture ECO, release 1.2's ECO and the spare stage
-first where they are missing, and writes them to
-``build/spares/handoff``; ``make spares-compare`` compares their models
-with release 1.2's (section 13.3). ``make west-handoff`` builds release
-1.2's from the database of release 1.2's ECO stage
-(``build/west/eco/fleurance_msd.odb``) into ``build/west/handoff``,
-``make handoff`` builds release 1.1's from the capture ECO's database
-(``build/capture/eco/fleurance_msd.odb``) into
-``build/capture/handoff``, and ``make west-compare`` compares those two
-(section 12.3). Every set holds the files of the following table, where
-CORNER is ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
+flow, the capture stage and the spare stage first where they are
+missing, and writes them to ``build/spares/handoff``. ``make handoff``
+writes the same set from the capture stage's database into
+``build/capture/handoff``. Every set holds the files of the following
+table, where CORNER is ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95.
 
 ========================================== =============================================
 file                                       content
@@ -340,10 +355,12 @@ Each model is written after its own corner's extraction, from the
 functional constraints without the boundary driving cell. The target stops
 unless each model and the abstract agree on the ports, every signal pin
 touches the die edge and the supply pins lie on met5 only. ``make
-compare-views`` times the block and each model on the same ports.
+handoff-fails`` and ``make compare-views`` run on the set of ``make
+handoff``. The first must refuse broken views, and the second times the
+block and each model on the same ports.
 
-The views of release 1.1's layout written in run r27 are listed in the
-following table with the checks that ran on them.
+The checks that ran on the views of run r27's layout are listed in the
+following table.
 
 =============================== ==============================================
 check                           run r27
@@ -403,66 +420,28 @@ not yet taken back.
 10.3 Frequency word between words after a clear
 -----------------------------------------------
 
-The west port's ``frq_channel`` and ``frq_word`` registers load from the
-tracking unit in every clk_core cycle, and a channel clear cancels a
-word in the tracking unit's output register by its valid flag alone.
-When the write that enables channel c clears it in the cycle after the
-tracking unit took a symbol of c, the word is cancelled as it must be,
-but its channel and value still reach ``frq_channel`` and ``frq_word``
-one cycle after the clear, with ``frq_valid`` low, and stay there until
-the next word. *Fleurance-MSD interface*, section 3, requires both
-outputs to hold the last word's values between words. A channelizer
-that takes the word only while ``frq_valid`` is high is not affected.
-One that reads ``frq_word`` between words sees the cancelled correction
-of channel c's old session.
-
-The clear can only meet such a word while words of the channel's old
-session still leave, through the whole handshake of the enable write
-that follows the disable. With clk_cfg at 25 MHz the clear took effect
-29 clk_core cycles after the disable at the earliest (run r26), and at
-the accepted rates every word leaves within 18 cycles of its symbol's
-last sample. The fault therefore needs a backlog in the channel's ring
-at the disable, as one channel taking a sample in every cycle at a
-period below 4.000 samples leaves, or a register port fast enough to
-bring the clear within 18 cycles of the disable. The testbench's
-``registers`` run builds such backlogs, and the clear met a word in the
-output register in two of its eight clears at release 1.x (run r26).
-Release 1.0 and 1.1 keep the fault. Release 1.2 (section 12) removes it
-by loading both registers only with a valid word, as the full-rate
-derivative does.
+The west port's ``frq_channel`` and ``frq_word`` registers load only with
+a valid word, so both hold the last word's values between words, after a
+channel clear as well (*Fleurance-MSD detector specification*, section
+16). Release 1.0 and 1.1 load them in every clk_core cycle. When the
+write that enables channel c clears it in the cycle after the tracking
+unit took a symbol of c, the cancelled word's channel and value reach
+both outputs with ``frq_valid`` low and stay there until the next word.
+A channelizer that takes the word only while ``frq_valid`` is high is
+not affected by either. The testbench's ``registers`` run builds the
+ring backlogs that let a clear meet such a word.
 
 10.4 Pending items
 ------------------
 
-Runs r12 and r15 passed every check of the sign-off command on release
-1.0 and 1.1 with the testbench of their time, and the project's own
-checks passed on the same layout. Since run r26 the shared testbench
-shows the fault of section 10.3, and the open items of release 1.x's two
-configurations, which share design.json and the testbench, are listed
-in the following table. Each stands in ``signoff/pending`` with its
-reason.
-
-============================ ============== ===================================================
-item                         configuration  reason
-============================ ============== ===================================================
-bench, ``registers`` run     both           the fault of section 10.3 fails the hold check
-gatesim, ``registers`` run   both           the netlists carry the same west port
-coverage, mutants            both           these checks need every run to pass, and stop with
-                                            an error
-frozen                       capture        the check stops on a final layout that is its start
-                                            byte for byte ('tool:' row)
-============================ ============== ===================================================
-
-The capture ECO's layout is its start byte for byte, since capture
-closed on the 1.0 database with nothing to repair. ``make
-capture-unchanged``, which passes only if the ECO's DEF is the released
-DEF byte for byte, stands in for the frozen check (run r15); run r28 ran
-the check again alone and it stops as before. Release 2.0's run (run
-r27) ended SIGNOFF OPEN for both configurations with the items of the
-table open and every other check passed. Release 1.0 and 1.1 are
-superseded by release 1.2 (section 12), whose configuration has no
-pending item; their configurations stay in the repository with these
-rows, runnable by ``make signoff-release``.
+The sign-off configuration of release 1.x, ``fleurance_msd_spares``, has
+no pending item, and the derivative's is given in section 11.8. The
+configurations ``fleurance_msd``, ``fleurance_msd_capture`` and
+``fleurance_msd_west`` describe release 1.0, 1.1 and 1.2 as built at
+commit 9ab215a and run there. Their rows in ``signoff/pending`` (the
+fault of section 10.3 in the testbench, gate-level simulation, coverage
+and mutant checks, and the frozen check of a capture database equal to
+its start) do not apply to the current build.
 
 11. Full-rate derivative
 ========================
@@ -481,9 +460,10 @@ inside the south and north edges. Signals route on met1 to met4, and the
 grid uses met4 and met5, as in release 1.x.
 
 The figures of this section come from the layout of the closing run
-(run r24). Release 2.0's run (run r27) rebuilt the same layout from a
-clean checkout, and every figure that its sign-off run recorded equals
-run r24's. Its state is given in section 11.8.
+(run r24), which run r27 rebuilt from a clean checkout with the same
+recorded figures. The derivative is laid out again from its current RTL
+by its own flow, and the figures of that layout are those of its
+hand-off views.
 
 11.2 Pins
 ---------
@@ -573,10 +553,10 @@ shift     ``constraints/shift.sdc``   scan_mode 1, scan_en 1   scan_clk 40 ns on
 capture   ``constraints/capture.sdc`` scan_mode 1, scan_en 0   scan_clk 40 ns on every root
 ========= =========================== ======================== ==================================
 
-Unlike release 1.1, where capture was timed and closed by an ECO on the
-release 1.0 database, the derivative's flow times capture beside the
-other two modes from the first clock tree on. All three SDC files of
-the hand-off are therefore written from the same final database. The
+Unlike release 1.x, whose capture stage times and repairs capture on
+the flow's final database, the derivative's flow times capture beside
+the other two modes from the first clock tree on. All three SDC files of
+the hand-off are written from the same final database. The
 derivative has 8 scan chains of 1,351 and 1,352 flops, 10,809 flops in
 all (runs r19 and r24).
 
@@ -693,10 +673,12 @@ at ss.
 ---------------------------------
 
 What differs at the block's boundary is listed in the following table.
-Everything else in sections 1 to 10 holds for the derivative.
+Everything else in sections 1 to 10 holds for the derivative. The cell
+counts and the power are those of run r27's layouts, and release 1.x's
+are of its layout before spares.
 
 =========================== ========================== ===========================
-item                        release 1.x                derivative (run r27)
+item                        release 1.x                derivative
 =========================== ========================== ===========================
 LANES, CAPABILITY           4, 0x0000_0184             8, 0x0000_0188
 accepted load               half load, 11.25 Msym/s    full load, 22.5 Msym/s
@@ -705,13 +687,13 @@ frequency-word latency      section 10.2               at most 18 cycles at ever
 die (um)                    2,688.24 x 1,800.64        2,941.70 x 1,969.28
 pin positions               section 2                  section 11.2
 met5 straps, VDD and VSS    65 and 65                  71 and 72
-cells (no taps, fill,       82,884                     139,624
+cells (no taps, fill,       82,884 (run r27)           139,624 (run r27)
 SRAMs)
-scan chains                 8 of 984 and 985 flops     8 of 1,351 and 1,352 flops
-capture timing              ECO on the 1.0 database    in the flow, from the first
-                                                       clock tree on
+spare cells                 section 13                 none
+capture timing              capture stage on the       in the flow, from the first
+                            flow's final database      clock tree on
 clock trunk of G2 and G3    one trunk each             shared, inverter pair
-power on the workload       124.6 mW (run r27)         178.0 mW
+power on the workload       124.6 mW (run r27)         178.0 mW (run r27)
 =========================== ========================== ===========================
 
 11.8 Pending items
@@ -723,212 +705,132 @@ the testbench (25 of 30 caught against 26), which stands in the pending
 list with its reason and concerns no view of this section. The sign-off
 command's proof cannot be given more time to replace a survivor (run
 r25). The figures are recorded in the project's run file, so later runs
-are held to them; runs r29 and r31 (the sign-offs of release 1.2 and
-1.3) built the derivative again and compared them, and they held.
-12. Release 1.2
-===============
+are held to them, and runs r29 and r31 built the derivative again and
+held to them.
 
-12.1 Change
------------
+12. Port models against another layout
+=======================================
 
-Release 1.2 replaces release 1.1. It removes the fault of section 10.3:
-the west interface's 21 frequency-word registers (``frq_channel[2:0]``
-and ``frq_word[17:0]``) now load only with a valid word, as the
-derivative's do, so both outputs hold the last word's values between
-words after a clear as well. ``frq_valid`` is unchanged. The change was
-made as a functional ECO on release 1.1's routed database (specification,
-section 16), and release 1.2 keeps release 1.1's pins, pin order,
-outline, port budgets (section 3), clock trees, scan chains (8 chains of
-984 and 985 flops) and the place of every cell of release 1.1. Release
-1.1 has no spare cells, so the change is in the base layers, and the
-block's GDS must be replaced as a whole.
-
-The patch is the fan-in cone of each register, taken from the 1.2 RTL
-synthesized with release 1.1's settings, and a buffer for the select:
-
-============================ ======= ==============================================
-cell                         count   function
-============================ ======= ==============================================
-sky130_fd_sc_hd__a22o_1      21      each register's load enable: its own value
-                                     when the select is low, the tracking unit's
-                                     word when it is high
-sky130_fd_sc_hd__inv_4       1       the select's complement
-sky130_fd_sc_hd__buf_4       1       the select: the net that feeds
-                                     ``frq_valid``'s register, buffered to the
-                                     21 gates and the inverter
-============================ ======= ==============================================
-
-No cell was removed, resized or moved, and no flop was added, so the
-clock sinks and the frequency-correction latency (16 cycles) are
-unchanged.
-
-12.2 Releases that carry the fault
-----------------------------------
-
-Release 1.0 (commit 9817521) and release 1.1 (commit 2da3794) carry the
-fault of section 10.3: when the register write that enables a channel
-clears it in the cycle after the tracking unit took a word of that
-channel, the cancelled word's channel and value reach ``frq_channel``
-and ``frq_word`` with ``frq_valid`` low and stay there until the next
-word. It needs a backlog in the channel's ring at the disable, or a
-register port fast enough to bring the clear within 18 clk_core cycles of
-the disable. A channelizer that takes the word only while ``frq_valid``
-is high is not affected. Release 1.2 is a drop-in replacement for both:
-the same pins, outline and port budgets, and the same register map.
-
-12.3 Port models against release 1.1
-------------------------------------
-
-A release that replaces another with the same pins and budgets is held
-to the following tolerance: the same ports and arcs stand in both
-releases' models, and every timing table of every port arc
+Two layouts with the same ports are compared by their hand-off models,
+corner by corner, with ``scripts/compare_models.py``. The same ports
+and arcs must stand in both sets. Every timing table of every port arc
 (clock-to-output, setup, hold, recovery, removal and the transitions)
-lies within 150 ps of the replaced release's at each corner, read at the
-same load outside the block. 150 ps is about a tenth of the west
-outputs' setup margin at ss in release 1.1 (+1.454 ns in the flow's
-timing, run r28), so a top that closed against release 1.1's models and
-kept that share of the margin keeps its west-port paths. The tolerance
-was set in run r28, after a first form of 50 ps that compared the tables
-at equal total load, which hides a change of the pin's own wire. ``make
-west-compare`` writes release 1.2's views (``build/west/handoff``) and
-release 1.1's (``build/capture/handoff``) from the databases of the same
-run and compares them with ``scripts/compare_models.py``.
+must lie within a tolerance of the other layout's, read at the same load
+outside the block. Tables compared at equal total load would hide a
+change of the pin's own wire. A top that closed against one set of
+models can use the same comparison to see how far another layout's
+models move its port paths. Section 13.3 gives the comparison of the
+layout with spares against its start.
 
-The differences lie on the 21 patched outputs only. Each register's Q
-net, which drives the port through layout's buffers, gained the load
-enable's input and a few um of wire, so their clock-to-output arcs came
-later by up to 91.2 ps at ss, 48.0 ps at tt and 30.9 ps at ff
-(``frq_word[12]``), and the flow's timing reads the west outputs' setup
-margin at ss down by up to 0.096 ns, to +1.392 ns at worst. No arc came
-earlier by more than 0.8 ps, so the top's hold on these ports is not
-reduced, and the pins' capacitance and the port nets' wiring are
-release 1.1's. Every other port moved by 1.0 ps or less (run r28).
-Taking the register's value from the port's net instead moved the same
-arcs by up to 423.8 ps, since each port net then gained a branch to its
-gate; it was not kept (run r28, section 4).
-
-12.4 Sign-off
--------------
-
-Release 1.2's configuration ``signoff/fleurance_msd_west.toml`` has no
-pending item. Its sign-off runs (runs r28 and r29) passed every check of
-the sign-off command, among them the locked testbench's nine runs on the
-1.2 RTL and on both netlists, coverage and mutants, equivalence of the
-final netlist with the resynthesized 1.2 RTL, the RTL check, timing in
-func, shift and capture at ss, tt and ff, DRC, LVS, and the frozen check
-(23 cells added, none removed, resized or moved, no exception). The
-port budgets of section 3 hold as in release 1.1.
-
-13. Release 1.3
+13. Spare cells
 ===============
 
-13.1 Change
------------
+13.1 Spares in the layout
+-------------------------
 
-Release 1.3 replaces release 1.2. It adds spare cells and their tie
-cells to release 1.2's routed database, as the last base-layer change
-before tape-out, so that a later fix of a few gates can be made in metal
-(met1 to met4 and their vias) without a new base-layer set. Nothing else
-changes: the RTL, the register map, the pins, pin order, outline, port
-budgets (section 3), clock trees, scan chains (8 chains of 984 and 985
-flops) and the place, cell and size of every cell of release 1.2. The
-function is release 1.2's, with the west port's word hold (section 12).
+The block carries spare cells and their tie cells, so that a later fix
+of a few gates can be made in metal (met1 to met4 and their vias)
+without a new base-layer set. The spare stage adds them to the capture
+stage's database of the same build and changes nothing else: the
+netlist, the register map, the pins, pin order, outline, port budgets
+(section 3), clock trees, scan chains and the place, cell and size of
+every other cell are those of its start.
 
-The spare plan is *Fleurance-MSD specification*, section 17. In release
-1.3's layout (run r30) there are 230 groups, each with one tie cell
-(conb_1), 3,777 spares and 230 tie cells in all, 31,112 um2, which take
-utilization from 46.28% to 46.94%:
+The spare plan is given in *Fleurance-MSD detector specification*,
+section 17. Each group has one tie cell (conb_1), and the kinds of group
+are listed in the following table. A layout holds about 230 groups,
+some 3,800 spares in about 31,000 um2, which add about 0.66 points of
+utilization.
 
-============== ====== ==================================================================
-kind of group  groups content
-============== ====== ==================================================================
-grid           121    the standard group: a22o_1 x2, inv_4, buf_4, buf_2 x2,
-                      nand2_1 x2, nor2_1 x2, a21oi_1, o21ai_1, mux2_1, xor2_1,
-                      dlygate4sd3_1, sdfrtp_1 (17 spares)
-hold           37     the standard group and a second dlygate4sd3_1, at grid points of
-                      G1 to G4 within 200 um of the interface region's flops
-port           10     the standard group and six more a22o_1: 3 beside the west
-                      output registers, 2 beside the east, 5 beside the south
-edge           62     the standard group, where the grid left logic cells without a
-                      kind within 100 um (the band's edges and dense logic)
-============== ====== ==================================================================
+============== ==================================================================
+kind of group  content and place
+============== ==================================================================
+grid           the standard group: a22o_1 x2, inv_4, buf_4, buf_2 x2,
+               nand2_1 x2, nor2_1 x2, a21oi_1, o21ai_1, mux2_1, xor2_1,
+               dlygate4sd3_1, sdfrtp_1 (17 spares), at the points of a 100 um
+               grid with at least 20 logic cells
+hold           the standard group and a second dlygate4sd3_1, at grid points of
+               G1 to G4 within 200 um of the interface region's flops
+port           the standard group and six more a22o_1, beside each run of up
+               to eight output registers of an edge: 3 on the west edge, 2 on
+               the east, 5 on the south
+edge           the standard group, where the grid leaves logic cells without a
+               kind within 100 um (the band's edges and dense logic)
+============== ==================================================================
 
-By clock region: G1 39 groups, G2 59, G3 61, G4 26, the interface
-region 24, clk_cfg 18, clk_fs 3. The picture
-``doc/spares/spares.svg`` shows them over the block.
+The picture ``doc/spares/spares.svg`` shows the groups over the block.
 
 13.2 Using the spares
 ---------------------
 
 Every logic cell of the band outside the SRAM keep-outs has a spare of
-each combinational kind within 100 um (Manhattan, between cell centres;
-96.2 um at worst in run r30), and a spare flop within 135.6 um. At the
-slow corner a spare adds its own stage (0.14 ns for inv_4 to 0.76 ns for
-mux2_1) and a detour for its distance, 0.46 to 0.85 ns at 75 um
-(specification, section 17.1). A path with 1.4 ns of setup slack at ss
-can take any kind at the grid's worst distance, and 97.2% of the func
-endpoints have 1.5 ns or more. Paths under 0.5 ns, the interface
-region's 29 endpoints, cannot take a spare. For hold, a new path from
-the interface region into a gated region needs about 0.4 ns at ff,
-which one delay cell gives (0.39 ns at least); hold groups have two.
+each combinational kind within 100 um (Manhattan, between cell centres),
+which the spare check holds. The spare flop is left out of that cover,
+and the spare stage reports its distance. At the slow corner a spare
+adds its own stage (0.14 ns for inv_4 to 0.76 ns for mux2_1) and a
+detour for its distance, 0.46 to 0.85 ns at 75 um. Which kinds a path
+can take follows from its setup slack at ss (*Fleurance-MSD detector
+specification*, section 17.1): any kind at 1.4 ns or more, and none
+under 0.5 ns. For hold, a new path from the interface region into a
+gated region needs about 0.4 ns at ff, which one delay cell gives (0.39
+ns at least), and hold groups have two.
 
-Each output edge can take release 1.2's kind of change in metal: a
-distinct a22o_1 within 100 um of every output register (22 west, 12
-east, 33 south), and an inv_4 and a buf_4 within 100 um of the edge's
-registers.
+Each output edge can take a load enable in front of every output
+register in metal: a distinct a22o_1 within 100 um of every output
+register (22 west, 12 east, 33 south), and an inv_4 and a buf_4 within
+100 um of the edge's registers.
 
 Each spare input is on its group's tie net (``spare_<group>_lo``, and
-``spare_<group>_hi`` for the flops' RESET_B); outputs are open. A
-change frees an input by cutting its branch of the tie net in metal.
+``spare_<group>_hi`` for the flops' RESET_B), and the outputs are open.
+A change frees an input by cutting its branch of the tie net in metal.
 
-13.3 Port models against release 1.2
-------------------------------------
+13.3 Port models against the start
+----------------------------------
 
-Release 1.3's models are held to release 1.2's within 10 ps on every
-arc of every port at each corner, read at the same load outside the
-block (specification, section 17.5; written before the first
-comparison). ``make spares-compare`` writes release 1.3's views and
-compares them with release 1.2's from the same run. In run r30 every
-port passed: the largest differences were 7.4 ps at ss
-(``cfg_rdata[19]`` clock-to-output), 4.3 ps at tt (``cfg_req`` setup)
-and 1.8 ps at ff (``frq_word[17]``), and no pin capacitance changed.
+The models of the layout with spares are held to those of its start,
+the capture stage's database of the same build, within 10 ps on every
+arc of every port at each corner, by the comparison of section 12
+(*Fleurance-MSD detector specification*, section 17.5). ``make
+spares-compare`` writes both sets of views, the start's into
+``build/spares/start_handoff``, and compares them.
 
-A first layout of the spare stage placed spares in any free site. The
-router then moved 1,326 other nets to reach the spares' pins, 44 of them
-clock nets, and ten arcs missed the tolerance, by up to 35.9 ps
-(``scan_out[2]`` clock-to-output at ss, whose buffer chain was rerouted;
-run r30). The spares now keep clear of the met1 wiring of the nets on
+Spares placed in any free site made the router move over 1,300 other
+nets, 44 of them clock nets, and moved port arcs by up to 35.9 ps (run
+r30). The spares therefore keep clear of the met1 wiring of the nets on
 each port's worst paths, on the 50 worst setup and hold paths of each
-path group, and of every clock net: the router moved 1,301 other nets
-with the same pins, 2 of them clock nets and 1 of the 2,545 kept nets.
+path group, and of every clock net (*Fleurance-MSD detector
+specification*, section 17.4).
 
 13.4 Procedure for a later metal-only change
 --------------------------------------------
 
-No metal-only change is requested at release 1.3, so this procedure
-has not been run. A later change of a few gates:
+No metal-only change has been made, so this procedure has not been run.
+A later change of a few gates:
 
-1. Synthesize the changed RTL with release 1.x's settings and take the
-   changed registers' fan-in cones as release 1.2's ECO did
-   (``scripts/eco_cones.py``). Map each new gate onto a spare of the
-   same function within its detour budget (specification, section 17.1):
-   the spares keep their master and place.
-2. In a stage of its own, read release 1.3's routed database, set
-   dont_touch on every cell and net by the prefix ``spare_``
-   (``eco/spares/keep.tcl``) and on every other cell, lock every cell,
-   cut the used spares' inputs from their tie nets and connect them,
-   remove the changed nets' wires, and route them incrementally on met1
-   to met4 only; count the nets that the router moves.
+1. Synthesize the changed RTL with the flow's settings and take the
+   changed registers' fan-in cones from it against the released
+   netlist (``scripts/eco_cones.py``). Map each new gate onto a spare of
+   the same function within its detour budget (*Fleurance-MSD detector
+   specification*, section 17.1). The spares keep their master and
+   place.
+2. In a stage of its own, read the released routed database with spares
+   (the spare stage's final database), set dont_touch on every cell and
+   net by the prefix ``spare_`` (``eco/spares/keep.tcl``) and on every
+   other cell, lock every cell, cut the used spares' inputs from their
+   tie nets and connect them, remove the changed nets' wires, and route
+   them incrementally on met1 to met4 only. Count the nets that the
+   router moves.
 3. Sign it off with a configuration of its own whose ``[frozen]`` start
-   is release 1.3's final DEF, keeping ``base_layers``, ``ports``,
+   is the spare stage's final DEF, keeping ``base_layers``, ``ports``,
    ``pins``, ``pin_order`` and ``outline``, with ``layers`` naming what
    must not change, ``li1``, ``mcon``, ``via4`` and ``met5``, and leaving
    met1 to met4 and their vias free. ``base_layers`` compares each
    cell's master and place, which a used spare keeps, so the spares used
    are listed in the change's notes and not under ``except``, which
-   fails on a name that matches no change.
+   fails on a name that matches no change. Compare the port models with
+   the start's by the method of section 12.
 4. A used spare flop hangs on a leaf of its region's clock tree and is
-   stitched into a scan chain, in metal: it becomes a clock-tree sink,
+   stitched into a scan chain, in metal. It becomes a clock-tree sink,
    and that sink is the one ``except`` entry. The project's scan check
    counts flops named with the prefix apart, as on no chain, so a used
    spare flop is renamed without the prefix (a name is in no mask), or
@@ -937,17 +839,19 @@ has not been run. A later change of a few gates:
 13.5 Sign-off
 -------------
 
-Release 1.3's configuration ``signoff/fleurance_msd_spares.toml`` has no
-pending item. Its first whole run recorded its figures (run r30), and
-the release run from a clone compared them (run r31, ``SIGNOFF PASS
-fleurance_msd_spares: 31 passed``). Every check of the sign-off command
-passed, among them the locked testbench on the 1.2 RTL and on both
-netlists, coverage and mutants, equivalence of the final netlist with
-release 1.2's resynthesized netlist (the spare flops taken as registers
-without a partner), timing in func, shift and capture at ss, tt and ff
-within 2 ps of release 1.2's, DRC, LVS with the open spare outputs, and
-the ``[frozen]`` check: ports, pins, pin order, outline, clock tree and
-placement kept against release 1.2's DEF, 4,007 cells added and none
-removed, resized or moved, with the spare flops as its one exception,
-since the clock-tree item counts every cell with a clock pin. The port
-budgets of section 3 hold as in release 1.2.
+Release 1.x is signed off by ``signoff/fleurance_msd_spares.toml`` on
+the layout with spares (*Fleurance-MSD detector specification*, section
+17.6). Its checks include the testbench on the RTL of design.json and
+on both netlists, coverage and mutants, equivalence of the final netlist
+with the flow's synthesized netlist (the spare flops taken as registers
+without a partner), timing in func, shift and capture at ss, tt and ff,
+DRC, LVS with the open spare outputs, and the ``[frozen]`` check against
+the capture stage's final DEF of the same build: ports, pins, pin order,
+outline, clock tree and placement kept, cells added and none removed,
+resized or moved, with the spare flops as its one exception. ``make
+signoff`` builds the flow from synthesis, the capture stage and the
+spare stage from a clean checkout, runs the sign-off command on both
+levels, and runs the own checks on the layout with spares: the clock
+report beside the start's, the scan shift with the spare flops counted
+apart, the four-state reset, the placement and utilization check and
+the spare check.
