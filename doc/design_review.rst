@@ -129,9 +129,10 @@ D1   no headroom in the lanes below a period of     high     accepted range stat
 D2   a band spread into the east end breaks the     medium   band at 1.x density, east of it free of logic;   clock report at placement and on the
      3.5 ns insertion target                                 regions budgeted from the band length, 0.1 ns    routed derivative
                                                              won back on the longest trunk
-D3   release 1.x rebuilt from changed RTL moves     medium   1.x built from its own files unchanged; the      CI checksum check of 1.x's inputs, and
-     synthesis, placement and the names that the             derivative's units, top and settings in files    its run on a changed file
-     ECO and configurations look up                          of their own
+D3   release 1.x rebuilt from changed RTL moves     medium   the derivative's units, top and settings in      ``make signoff``, which builds release
+     synthesis, placement and the names that the             files of their own; release 1.x is laid out      1.x from synthesis and signs off its
+     ECO and configurations look up                          again from its own RTL, and each stage reads     layout with spares against the capture
+                                                             the database of the same build                   stage's DEF of the same build
 D4   the history prediction loses its fixed offset  medium   both queues serve in pipe order with equal       over-rate phase of ``workload`` at 8
      when two symbols end in one cycle                       waits (section 15.6)                             lanes, drops predicted from the words
 D5   the workload's spread of 0.002 read as a       low      section 15 gives frequency offsets at a period   as D1
@@ -171,39 +172,18 @@ V8   both levels carry one module name and          low      none: the top modul
 V9   stale reference to the 27-cycle figure         low      reference removed                                specification section 15.2
 ==== ============================================== ======== ================================================ ==========================================
 
-The plan of release 1.2 (specification, section 16: the west port's word
-hold as a functional ECO on release 1.1's routed database) had the same
-kind of review before its ECO stage was written. Its findings W1 to W3
-are listed in the following table with the fix and the check that covers
-each.
+The plan of release 1.2, the west port's word hold as a functional ECO
+on release 1.1's routed database, had the same kind of review before
+its ECO stage was written (findings W1 to W3). The word hold is now the
+RTL's own (specification, section 16), that ECO is no longer built, and
+its findings stand with release 1.2 at commit 9ab215a.
 
-==== ============================================== ======== ================================================ ==========================================
-id   failing case                                   severity fix                                              covered by
-==== ============================================== ======== ================================================ ==========================================
-W1   a release 1.2 configuration that names         medium   release 1.2 has a design file of its own         the sign-off command's bench (15 of 15
-     design.json signs off release 1.1's RTL: the            (``designs/fleurance_msd_west.json``) that       runs), coverage and mutant checks on the
-     ``registers`` run fails and the RTL check               lists the changed module                         1.2 RTL, and its ``rtl`` check on the
-     finds 21 registers whose next state differs             (``rtl/release_1_2/msd_west_if.sv``) with the    patched netlist (runs r28 and r29);
-                                                             locked testbench; design.json and ``rtl/*.sv``   ``make release-check`` on release 1.1's
-                                                             stay release 1.1's                               inputs
-W2   repair resizes or moves a start cell once the  medium   every start cell locked and kept from sizing,    the sign-off command's ``frozen`` check
-     select drives 21 more loads, which the frozen           every start net from buffering; the select's     keeping ports, pins, pin order, outline,
-     placement item fails                                    buffer is a cell of the patch; repair works on   clock tree and placement, with no
-                                                             the patch's cells and nets only                  exception (runs r28 and r29)
-W3   the router moves neighbouring nets and clock   medium   the changed nets are routed incrementally and    ``scripts/def_nets.py`` (nets rerouted
-     trunk wires, which the frozen clock-tree item           the nets that the router moved besides them      with the same pins), the sign-off
-     does not compare                                        are counted; the ECO's database is judged in     command's timing in every mode and
-                                                             full                                             corner, the clock report beside release
-                                                                                                              1.1's, and the port models against
-                                                                                                              release 1.1's (runs r28 and r29)
-==== ============================================== ======== ================================================ ==========================================
-
-The plan of release 1.3 (specification, section 17: spare cells and
-their tie cells on release 1.2's routed database) had the same kind of
-review before its spare stage was written. Its findings are listed in
-the following table with the fix and the check that covers each. They
-keep the names S1 to S5 that the review gave them; the second review's
-S1 to S5 above are other findings.
+The spare plan (specification, section 17: spare cells and their tie
+cells on the routed block) had the same kind of review before its spare
+stage was written. Its findings are listed in the following table with
+the fix and the check that covers each. They keep the names S1 to S5
+that the review gave them, and the second review's S1 to S5 above are
+other findings.
 
 ==== ============================================== ======== ================================================ ==========================================
 id   failing case                                   severity fix                                              covered by
@@ -215,7 +195,7 @@ S1   the spare flops fail the ``[frozen]``          medium   the spare flops are
 S2   the later change's ``layers`` named met1 to    medium   ``layers`` names what must not change (li1,      the procedure in the integration notes,
      met4, which the check compares and fails on             mcon, via4, met5) and leaves met1 to met4        section 13.4, read against the sign-off
      at the first new wire, while li1, mcon, via4            free                                             command's documentation of ``frozen``;
-     and met5 went unchecked                                                                                  not exercised at this release
+     and met5 went unchecked                                                                                  not exercised
 S3   an ``except`` for the spares used matches      medium   the spares used go in the change's notes;        as S2
      nothing, since ``base_layers`` compares                 ``except`` holds only what changes, such as a
      master and place, which a used spare keeps,             used spare flop's new clock sink
@@ -229,8 +209,8 @@ S4   60 to 80 groups put a fix point about 330 um   medium   a detour budget der
                                                              did not hold against the Liberty, and the
                                                              specification says so
 S5   no spare supplies hold delay: a new path from  medium   one dlygate4sd3_1 in every group and two in the  ``scripts/spare_check.py``: counts by
-     the interface region into a gated region               37 groups of G1 to G4 within 200 um of the       kind and region, hold groups only in G1
-     misses hold by about 0.4 ns at ff, in shift            interface region's flops (at least 0.39 ns at    to G4 (run r30)
+     the interface region into a gated region                groups of G1 to G4 within 200 um of the          kind and region, hold groups only in G1
+     misses hold by about 0.4 ns at ff, in shift             interface region's flops (at least 0.39 ns at    to G4 (run r30)
      too, and buf_4 gives 0.05 ns                            ff each)
 ==== ============================================== ======== ================================================ ==========================================
 
@@ -247,13 +227,12 @@ and does not count its stages. The ``scan_mode`` arms of the reset
 synchronizers and the frequency accumulator's clamp are not reached by
 the functional testbench.
 
-Release 1.0 constrained no capture mode (``scan_mode`` at 1, ``scan_en``
-at 0). Release 1.1 times it with ``constraints/capture.sdc`` in a
-configuration of its own. It closes on the 1.0 layout unchanged, because
-the flow's hold repair in shift had already padded the D paths between
-the clock roots; that rests on the sky130 scan flops' Liberty, which
-gives the checks of D no condition on SCE (run r14). The ECO stage that
-would pad a capture miss has been run only as a trial on this layout.
+Capture (``scan_mode`` at 1, ``scan_en`` at 0) is timed by the capture
+stage on the flow's database. It closes there without a repair, because
+the flow's hold repair in shift already pads the D paths between the
+clock roots. That rests on the sky130 scan flops' Liberty, which gives
+the checks of D no condition on SCE (run r14). The stage's repair has
+been run only as a trial.
 
 The full-rate derivative has weaknesses of its own. The nine runs of
 release 1.x's list rarely decide its waiting order or the ring fetch's
@@ -267,15 +246,12 @@ found none above zero (run r26). A channel enabled while words of its
 old session still leave takes samples through the enable's handshake,
 and the new session's first sample fixes the cycle of the clear, after
 which an old word fails (run r26). The pipes run also found the west port's
-channel and word changing between words after a clear, which the
-derivative's own west interface fixes (msd_west_if_x8). Release 1.0 and
-1.1's shared msd_west_if loads the same registers on every cycle, and the
-registers run shows the fault there (run r26, *Fleurance-MSD
-integration*, section 10.3), where it stands in ``signoff/pending``;
-release 1.2 removes it with the west interface of ``rtl/release_1_2``
-(runs r28 and r29). Six
-mutants of the derivative's draw survive or are set aside and none
-changes what the interface defines (``signoff/pending``).
+channel and word changing between words after a clear, and the
+registers run found the same in release 1.x (run r26, *Fleurance-MSD
+integration*, section 10.3). Both levels' west interfaces now load
+those registers only with a valid word. Six mutants of the derivative's
+draw survive or are set aside and none changes what the interface
+defines (``signoff/pending``).
 The derivative's assertions start at the first reset. From a random
 start in Verilator, release 1.x's slot sequencer assertion still fires
 at the first clock edge (seed 4 of ten, single run), a state that no
