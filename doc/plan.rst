@@ -875,14 +875,15 @@ per cycle summed over the channels, which is exactly 1.0 at a symbol
 period T of 4.000 samples, and more while a timing loop steps back,
 because a backward step emits an extra output without taking a sample.
 With one output per cycle there is no spare capacity, so the extra
-outputs of one channel delay all others and only the timing loops'
-phase excursions bound the backlog. The block of sections 3 to 14 built
-at ``LANES = 8`` therefore has no bound on the frequency-correction
-latency at full load (section 5.3). With eight channels that pull their
-phases back by about two samples it reaches 43 cycles against the limit
-of 18, and 27 cycles for most words once the loops have locked. The
-derivative therefore gives the front end a second issue pipe, which
-leaves about half of its capacity spare at full load.
+outputs of one channel delay all others and only the timing loops' phase
+excursions bound the backlog. The block of sections 3 to 14 built at
+``LANES = 8`` therefore has no bound on the frequency-correction latency
+at full load (section 5.3). With eight channels that pull their phases
+back by about two samples it reaches 43 cycles against the limit of 18,
+and at a period of 4.000 samples most words still take 27 cycles once
+the loops have locked. The derivative therefore gives the front end a
+second issue pipe, which leaves about half of its capacity spare at full
+load.
 
 15.3 Front end
 --------------
@@ -1061,13 +1062,13 @@ that start together and one channel that pulls its phase back.
 
 The accepted range at every channel, at full load, is that of release
 1.x: the symbol periods that the timing loop follows, 4.000 to 4.012
-samples at the reset gains (*Fleurance-MSD interface*, section 2). With eight lanes a slot starts
-at the first cycle at which a window is ready and four cycles have
-passed since the last slot started (section 6.4), so the lanes take at
-most one window per 4-cycle slot, which is exactly the symbol rate at a
-period of 4.000. The history banks are then the only buffer against
-bursts, and a backlog that pull-in leaves does not drain at exactly
-4.000.
+samples at the reset gains (*Fleurance-MSD interface*, section 2). With
+eight lanes a slot starts at the first cycle at which a window is ready
+and four cycles have passed since the last slot started (section 6.4),
+so the lanes take at most one window per 4-cycle slot, which is exactly
+the symbol rate at a period of 4.000. The history banks are then the
+only buffer against bursts, and a backlog that pull-in leaves does not
+drain at exactly 4.000.
 
 The channelizer delivers the channels' samples interleaved. The
 accepted arrival order at full load with several channels is one in
