@@ -28,6 +28,12 @@ module fifo_core_reset_tb;
     localparam int      OFFSETS = 7;
     localparam realtime OFFSET [OFFSETS] = '{-3.0, -0.22, -0.12, -0.03, 0.02, 0.08, 1.5};
 
+    // Reset tree delay to the output unit, in ns. The steps cover two
+    // clk_core periods, with extra points in the window of each edge.
+    localparam int      DELAYS = 12;
+    localparam realtime DELAY [DELAYS] = '{0.0, 0.06, 2.9, 5.8, 8.7, 10.95, 11.06, 11.17,
+                                          14.6, 18.5, 22.0, 22.27};
+
     // ------------------------------------------------------------------
     // Clocks and resets
     // ------------------------------------------------------------------
@@ -59,6 +65,7 @@ module fifo_core_reset_tb;
     // ------------------------------------------------------------------
 
     logic       rst_n;
+    logic       tree_rst_n;
     logic       fs_rst_n;
     logic       fifo_write_rst_n;
     logic       fifo_flushed;
@@ -94,12 +101,21 @@ module fifo_core_reset_tb;
         .rst_n_out (fifo_write_rst_n)
     );
 
+    // Reset tree
+    // The clear pins and the timed reset selects of the core hang on one
+    // net, so both see the same delay after the synchronizer's edge.
+    realtime tree_delay = 0.0;
+
+    always @(rst_n) begin
+        tree_rst_n <= #(tree_delay) rst_n;
+    end
+
     // The gates of G3 and G4 are open through a core reset
     msd_output u_output (
         .clk_g3           (clk_core),
         .clk_g4           (clk_core),
         .clk_fs           (clk_fs),
-        .rst_n            (rst_n),
+        .rst_n            (tree_rst_n),
         .fs_rst_n         (fs_rst_n),
         .fifo_write_rst_n (fifo_write_rst_n),
         .core_rst_n       (rst_core_n),
@@ -141,8 +157,8 @@ module fifo_core_reset_tb;
     int          session = 0;
     int unsigned sequence_number = 0;
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk_core or negedge tree_rst_n) begin
+        if (!tree_rst_n) begin
             dec_valid   <= 1'b0;
             dec_channel <= '0;
             dec_soft    <= '0;
@@ -173,7 +189,7 @@ module fifo_core_reset_tb;
     end
 
     // A new session starts with each core reset
-    always @(negedge rst_n) begin
+    always @(negedge tree_rst_n) begin
         session++;
     end
 
@@ -377,7 +393,7 @@ module fifo_core_reset_tb;
             @(posedge clk_core);
             #0.5;
             if (u_output.push === 1'b1 && u_output.u_fifo.write_level < 4'd8
-                && u_output.u_fifo.write_binary === pointer && rst_n === 1'b1) begin
+                && u_output.u_fifo.write_binary === pointer && tree_rst_n === 1'b1) begin
                 push_edge = edge_time + CORE_PERIOD;
                 found = 1;
             end
@@ -402,6 +418,23 @@ module fifo_core_reset_tb;
         end
     endtask
 
+    // A tree delay of more than one clk_core period lets the second read
+    // stage push at later edges, and the flush waits for those pushes
+    function automatic int flush_limit();
+        int late_edges;
+        int extra;
+        late_edges = 0;
+        while ((late_edges + 1) * CORE_PERIOD < tree_delay) begin
+            late_edges++;
+        end
+        extra = 0;
+        while (extra * FS_PERIOD < late_edges * CORE_PERIOD) begin
+            extra++;
+        end
+        return FLUSH_LIMIT + extra;
+    endfunction
+
+    // The core enters reset at the second clk_core edge after the fall
     task automatic core_reset(input realtime fall, input realtime width);
         int fs_edges;
         #(fall - $realtime);
@@ -410,6 +443,21 @@ module fifo_core_reset_tb;
         cutoff = fall_time + FLUSH_EDGES * FS_PERIOD + 0.1;
         resets++;
         fork
+            begin
+                if (rst_n !== 1'b1) begin
+                    fail("core in reset before the first clk_core edge after the fall");
+                end
+                @(posedge clk_core);
+                #0.5;
+                if (rst_n !== 1'b1) begin
+                    fail("core in reset at the first clk_core edge after the fall");
+                end
+                @(posedge clk_core);
+                #0.5;
+                if (rst_n !== 1'b0) begin
+                    fail("core not in reset at the second clk_core edge after the fall");
+                end
+            end
             begin
                 #(cutoff - $realtime);
                 drop_old();
@@ -422,8 +470,9 @@ module fifo_core_reset_tb;
                     fs_edges++;
                 end
                 longest_flush = (fs_edges > longest_flush) ? fs_edges : longest_flush;
-                if (fifo_flushed !== 1'b1 || fs_edges > FLUSH_LIMIT) begin
-                    fail($sformatf("FIFO not flushed by clk_fs edge %0d after the fall", FLUSH_LIMIT));
+                if (fifo_flushed !== 1'b1 || fs_edges > flush_limit()) begin
+                    fail($sformatf("FIFO not flushed by clk_fs edge %0d after the fall, tree delay %0.2f ns",
+                                   flush_limit(), tree_delay));
                 end
             end
         join_none
@@ -464,39 +513,42 @@ module fifo_core_reset_tb;
 
         for (int step = 0; step < 16; step++) begin
             for (int place = 0; place < OFFSETS; place++) begin
-                attempt_failures = 0;
-                pointer = 4'(step);
-                emitting = 1;
-                wait_push(pointer, push_edge, found);
-                if (!found) begin
-                    fail($sformatf("no push from write pointer %0d", pointer));
-                    recover();
-                    continue;
-                end
+                for (int delay = 0; delay < DELAYS; delay++) begin
+                    attempt_failures = 0;
+                    pointer = 4'(step);
+                    emitting = 1;
+                    wait_push(pointer, push_edge, found);
+                    if (!found) begin
+                        fail($sformatf("no push from write pointer %0d", pointer));
+                        recover();
+                        continue;
+                    end
 
-                // Old session cut at the push edge, new one after the release
-                width = RESET_MIN + ($urandom % 41) + 0.013 * ($urandom % 100);
-                core_reset(push_edge + OFFSET[place], width);
-                repeat (SESSION_WORDS * 3) @(posedge clk_core);
-                emitting = 0;
-                waited = 0;
-                while ((due_count() > 0 || out_busy !== 1'b0 || fs_valid !== 1'b0) && waited < WAIT_LIMIT) begin
-                    @(posedge clk_core);
-                    waited++;
-                end
-                if (due_count() > 0) begin
-                    fail($sformatf("after a fall %0.2f ns from the push edge of pointer %0d: %0d decisions of the new session never delivered",
-                                   OFFSET[place], pointer, due_count()));
-                end
-                if (attempt_failures > 0) begin
-                    broken++;
-                    recover();
+                    // Old session cut at the push edge, new one after the release
+                    tree_delay = DELAY[delay];
+                    width = RESET_MIN + ($urandom % 41) + 0.013 * ($urandom % 100);
+                    core_reset(push_edge + OFFSET[place], width);
+                    repeat (SESSION_WORDS * 3) @(posedge clk_core);
+                    emitting = 0;
+                    waited = 0;
+                    while ((due_count() > 0 || out_busy !== 1'b0 || fs_valid !== 1'b0) && waited < WAIT_LIMIT) begin
+                        @(posedge clk_core);
+                        waited++;
+                    end
+                    if (due_count() > 0) begin
+                        fail($sformatf("after a fall %0.2f ns from the push edge of pointer %0d, tree delay %0.2f ns: %0d decisions of the new session never delivered",
+                                       OFFSET[place], pointer, tree_delay, due_count()));
+                    end
+                    if (attempt_failures > 0) begin
+                        broken++;
+                        recover();
+                    end
                 end
             end
         end
 
-        $display("fifo_core_reset: %0d core resets swept across push edges of every write pointer, %0d left the east port wrong",
-                 resets, broken);
+        $display("fifo_core_reset: %0d core resets swept across push edges of every write pointer and tree delays of %0.2f to %0.2f ns, %0d failed",
+                 resets, DELAY[0], DELAY[DELAYS - 1], broken);
         $display("fifo_core_reset: %0d decisions delivered, %0d write-side edges checked against the model",
                  delivered, edges_checked);
         $display("fifo_core_reset: %0d FIFO input changes between edges inside the %0.2f ns setup and %0.2f ns hold window, %0d outside it",
