@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# checks.mk: clock report, scan shift and reset simulations
+# checks.mk: clock report, scan shift and reset checks
 # ------------------------------------------------------------------
 
 CHECKS_DIR  := build/checks
@@ -7,10 +7,11 @@ CELL_MODELS ?= $(KIT)/libs.ref/sky130_fd_sc_hd/verilog
 CELL_SIM    := -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
 .PHONY: checks checks-fails clock-report clock-report-trial clock-report-fails \
-        scan-shift scan-shift-fails reset-x reset-x-fails fifo-reset fifo-reset-fails
+        scan-shift scan-shift-fails reset-x reset-x-fails fifo-reset fifo-reset-fails \
+        reset-domains reset-domains-fails
 
-checks: clock-report scan-shift reset-x fifo-reset
-checks-fails: clock-report-fails scan-shift-fails reset-x-fails fifo-reset-fails
+checks: clock-report scan-shift reset-x fifo-reset reset-domains
+checks-fails: clock-report-fails scan-shift-fails reset-x-fails fifo-reset-fails reset-domains-fails
 
 # ------------------------------------------------------------------
 # Clock report
@@ -127,10 +128,10 @@ reset-x-fails: $(RTL) tests/cases/reset_x_cfg_ack.patch
 # ------------------------------------------------------------------
 
 # The reset and output units of both levels, with a setup and hold
-# window on the FIFO's clk_core side
-FIFO_RESET_RTL  := rtl/msd_core_reset.sv rtl/msd_reset_sync.sv rtl/msd_reset_cross.sv rtl/msd_sync.sv \
-                   rtl/msd_output.sv rtl/msd_async_fifo.sv rtl/msd_sram_1024x8.sv
-FIFO_RESET_CASE := $(CHECKS_DIR)/fifo_reset_case
+# window on the FIFO's clk_core side and a swept reset tree delay
+FIFO_RESET_RTL   := rtl/msd_core_reset.sv rtl/msd_reset_sync.sv rtl/msd_reset_cross.sv rtl/msd_sync.sv \
+                    rtl/msd_output.sv rtl/msd_async_fifo.sv rtl/msd_sram_1024x8.sv
+FIFO_RESET_CASES := core_reset_async output_clear_async
 
 # $(1) RTL files, $(2) log
 FIFO_RESET = mkdir -p $(dir $(2)) && \
@@ -141,13 +142,42 @@ fifo-reset: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv
 	@$(call FIFO_RESET,$(FIFO_RESET_RTL),$(CHECKS_DIR)/fifo_reset/fifo_reset.log); status=$$?; \
 	    grep "fifo_core_reset" $(CHECKS_DIR)/fifo_reset/fifo_reset.log; exit $$status
 
-# A core reset asserted at once must leave the east port wrong
-fifo-reset-fails: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv tests/cases/core_reset_async.patch
-	rm -rf $(FIFO_RESET_CASE) && mkdir -p $(FIFO_RESET_CASE)
-	cp -r rtl $(FIFO_RESET_CASE)/rtl
-	patch -s -d $(FIFO_RESET_CASE) -p1 < tests/cases/core_reset_async.patch
-	@if $(call FIFO_RESET,$(addprefix $(FIFO_RESET_CASE)/,$(FIFO_RESET_RTL)),$(FIFO_RESET_CASE)/fifo_reset.log); then \
-	    echo "FIFO reset test passed a core reset asserted at once"; exit 1; fi
-	@grep -m 3 "fifo_core_reset: FAIL at" $(FIFO_RESET_CASE)/fifo_reset.log
-	@grep "left the east port wrong" $(FIFO_RESET_CASE)/fifo_reset.log
-	@echo "FIFO reset test found the core reset reaching the write pointer between edges"
+# Each case must fail: a core reset asserted at once, and the second
+# read stage and the soft ring's read data cleared by the reset tree
+fifo-reset-fails: $(FIFO_RESET_RTL) tests/fifo_core_reset_tb.sv $(FIFO_RESET_CASES:%=tests/cases/%.patch)
+	@for case in $(FIFO_RESET_CASES); do \
+	    folder=$(CHECKS_DIR)/fifo_reset_cases/$$case; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+	    patch -s -d $$folder -p1 < tests/cases/$$case.patch || exit 1; \
+	    if $(call FIFO_RESET,$(addprefix $$folder/,$(FIFO_RESET_RTL)),$$folder/fifo_reset.log); then \
+	        echo "FIFO reset test passed $$case.patch"; exit 1; fi; \
+	    echo "$$case.patch:"; \
+	    grep -m 3 "fifo_core_reset: FAIL at" $$folder/fifo_reset.log || exit 1; \
+	    grep "swept across" $$folder/fifo_reset.log; \
+	done
+	@echo "FIFO reset test refused $(FIFO_RESET_CASES:%=%.patch)"
+
+# ------------------------------------------------------------------
+# Core reset boundary
+# ------------------------------------------------------------------
+
+# Flops the core reset clears must not reach flops on other resets,
+# the clock gates' enables or the ports, but at synchronizers
+RESET_DOMAINS = python3 scripts/reset_domains.py --liberty $(SLOW_LIB) \
+    $(foreach lib,$(SRAM_LIBS),--liberty $(lib)) --crossings $(SIGNOFF_CONFIG)
+RESET_DOMAINS_CASE := $(CHECKS_DIR)/reset_domains_case
+
+reset-domains: $(NETLIST) $(SRAM_LIBS)
+	@$(RESET_DOMAINS) $(NETLIST)
+
+# The second read stage with its clear on the core reset again must be
+# named at the FIFO's write pointer
+reset-domains-fails: $(NETLIST) $(SRAM_LIBS) tests/cases/reset_domains_clear.sed
+	@mkdir -p $(RESET_DOMAINS_CASE)
+	sed -f tests/cases/reset_domains_clear.sed $(NETLIST) > $(RESET_DOMAINS_CASE)/$(DESIGN).v
+	@if cmp -s $(NETLIST) $(RESET_DOMAINS_CASE)/$(DESIGN).v; then \
+	    echo "reset_domains_clear.sed changed nothing"; exit 1; fi
+	@if $(RESET_DOMAINS) $(RESET_DOMAINS_CASE)/$(DESIGN).v > $(RESET_DOMAINS_CASE)/reset_domains.log 2>&1; then \
+	    cat $(RESET_DOMAINS_CASE)/reset_domains.log; echo "reset domain check passed a boundary flop on the core reset"; exit 1; fi
+	@grep "FAIL u_output.stage2_valid .* reaches D of u_output.u_fifo.write_binary" $(RESET_DOMAINS_CASE)/reset_domains.log
+	@echo "reset domain check found the second read stage on the core reset"
