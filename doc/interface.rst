@@ -242,9 +242,11 @@ channel is enabled with the standard waveforms.
 
 ``rst_core_n`` is sampled on rising clk_core edges for assertion as well
 as release, and the core reset acts at the second rising edge after the
-fall. Until then the core runs on, so a frequency word can still leave
-the west port at the first edge. A register request that is up when
-``rst_core_n`` falls is handled in one of two ways:
+fall. The west port takes it one edge later, so a frequency word can
+still leave at the first or second rising edge after the fall, and
+``frq_valid``, ``frq_channel`` and ``frq_word`` are cleared at the third.
+A register request that is up when ``rst_core_n`` falls is handled in one
+of two ways:
 
 - If the core acknowledged it before its reset acted, ``cfg_ack`` rises
   by the third rising clk_cfg edge after the fall. A read returns the

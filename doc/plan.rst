@@ -587,21 +587,49 @@ flops that the core reset does not clear have core flops in their input
 cones, and an asynchronous assertion would change those inputs between
 their clock edges. The following table lists them.
 
-================================= ============= ===============================================
+================================= ============= ===================================================
 flop                              reset         input from the core
-================================= ============= ===============================================
-FIFO write pointer (binary, Gray) ``rst_fs_n``  push, from the read stages of the output region
-FIFO entries                      none          push, with its channel and soft decision
+================================= ============= ===================================================
+FIFO write pointer (binary, Gray) ``rst_fs_n``  push, from the second read stage and the channel
+                                                clears
+FIFO entries                      none          push, with the second read stage's channel and the
+                                                soft ring's read data
 acknowledge synchronizer, clk_cfg ``rst_cfg_n`` the core's acknowledge
-``cfg_rdata``                     ``rst_cfg_n`` the core's read data
+``cfg_rdata``                     ``rst_cfg_n`` the core's read data, which has no reset
 regional clock-gate latches       none          gate enables, which the core reset sets to 1
 SRAM input registers              none          enables, addresses and write data
-================================= ============= ===============================================
+================================= ============= ===================================================
 
-The west port's output registers are core flops, but their receiver is
-outside the block, so they too change only on clk_core edges. The data
-registers of the metric lanes carry no reset and are qualified by valid
-flags that the core reset clears.
+The core reset net reaches the clear pins of the core's flops through a
+tree that holds delay cells for removal. At ss the clear lands up to about
+10 ns after the clk_core edge at which the reset acts, so a flop that the
+tree clears changes between edges, at a time that depends on the corner.
+The core flops that feed the FIFO's write side, the gate latches and the
+west port therefore have no clear. They take the core reset on the clock
+edge as a reset value selected ahead of D, which is timed like any other
+path. The following table lists them.
+
+==================================== ================= =============================================
+flop                                 unit              receiver
+==================================== ================= =============================================
+``stage2_valid``, ``stage2_channel`` output, second    FIFO write pointer and entries
+                                     read stage
+``rd_data``                          soft ring         FIFO entries
+``chan_clear``                       register bank     FIFO write pointer and entries, and the core
+``gate_enable``                      gate control      regional clock-gate latches
+``frq_valid``, ``frq_channel``,      west port         the receiver outside the block
+``frq_word``
+==================================== ================= =============================================
+
+These flops take the reset one clk_core edge after the rest of the core,
+at the third rising edge after ``rst_core_n`` falls. No flop that the tree
+clears may reach, through logic alone, the D or enable input of a FIFO
+flop or of a flop in the clk_fs or clk_cfg domain, a gate enable or an
+output port. The one exception is the acknowledge, which keeps its clear
+because it enters the clk_cfg synchronizer. The SRAM macros' input
+registers are outside this rule and still take enables and addresses from
+flops that the tree clears. The data registers of the metric lanes carry
+no reset and are qualified by valid flags that the core reset clears.
 
 The core's read data register holds the value of the last read through a
 core reset. An acknowledge that is already in the clk_cfg synchronizer
@@ -611,8 +639,9 @@ The FIFO write pointer is never reset by ``rst_core_n``. When the core is
 reset, the clk_fs side learns of it through its synchronizer, holds
 ``fs_valid`` low and empties the FIFO by moving its read pointer up to the
 write pointer in one step, and only then lets the core out of reset. The
-core can push up to two decisions after ``rst_core_n`` falls, at the two
-edges before its reset acts, and the flush removes them too. The jump is
+core can push up to three decisions after ``rst_core_n`` falls, at the
+first three clk_core edges, because the second read stage takes the reset
+one edge after it acts. The flush removes them too. The jump is
 safe because the core writes nothing while it is held in reset and its
 copy of the read pointer settles before the release. Outside a core
 reset each pointer moves by one Gray step at a time, and no word that was
