@@ -359,15 +359,17 @@ ci:
 # layout, the scan rule's refusal of a flop outside the chains, and the
 # equivalence of the netlist with spares (ci-spares-eco,
 # tools/spares.mk). The unit test of the core reset across FIFO pushes
-# and its refusal of the reset asserted at once run here for both
-# levels, whose reset and output units are shared.
-ci-release: function lanes-check fifo-reset fifo-reset-fails place equivalence early check-floorplan \
-            check-floorplan-fails ci-spares-eco
+# and its refusal of the broken resets run here for both levels, whose
+# reset and output units are shared; the structural check of the core
+# reset's boundary runs on each level's synthesized netlist.
+ci-release: function lanes-check fifo-reset fifo-reset-fails place equivalence reset-domains reset-domains-fails \
+            early check-floorplan check-floorplan-fails ci-spares-eco
 
 # The derivative: function checks, flow through placement, equivalence,
-# its early sign-off in every mode and its floorplan and scan check
+# the core reset's boundary, its early sign-off in every mode and its
+# floorplan and scan check
 ci-x8:
-	$(MAKE) LEVEL=x8 function place equivalence early check-floorplan
+	$(MAKE) LEVEL=x8 function place equivalence reset-domains early check-floorplan
 
 # ------------------------------------------------------------------
 # Sign-off
