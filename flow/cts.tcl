@@ -286,6 +286,109 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $place_padding -rig
 detailed_placement
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------
+# Chain ends near the mean arrival
+# ------------------------------------------------------------------
+
+# The scan ports are timed from clk_core's mean arrival, and each chain
+# starts and ends on a gated flop. A gated leaf can arrive up to about
+# half a nanosecond off that mean at the slow corner, so an end on such
+# a leaf moves to the leaf of its own gate within reach that arrives
+# nearest the mean, where that gains at least chain_end_gain.
+# First flop behind each scan input and last flop ahead of each scan
+# output, through the ports' buffers
+proc chain_end_flops {} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {[string match scan_in* $name]} {
+            set nets [list $net]
+            while {[llength $nets]} {
+                set nets [lassign $nets net]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal]} {
+                                lappend nets [$output getNet]
+                            }
+                        }
+                    } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                        lappend flops $inst
+                    }
+                }
+            }
+        } elseif {[string match scan_out* $name]} {
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver $iterm
+                    }
+                }
+                if {$driver eq ""} break
+                set inst [$driver getInst]
+                if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+                    set net [[$inst findITerm A] getNet]
+                } else {
+                    if {[$inst findITerm CLK] ne "NULL"} {
+                        lappend flops $inst
+                    }
+                    break
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set core_mean [mean_arrival [dict get $roots [lindex $scan_roots 0]] slow]
+set block [ord::get_db_block]
+set moved 0
+foreach flop [chain_end_flops] {
+    set clock_iterm [$flop findITerm CLK]
+    set clock_net   [$clock_iterm getNet]
+    set offset [expr {[clock_arrival "[$flop getName]/CLK" slow] - $core_mean}]
+    if {abs($offset) <= $chain_end_limit || ![regexp {^(clock_gate\d+_leaf)_} [$clock_net getName] -> prefix]} continue
+    lassign [inst_point $flop] x y
+    set best ""
+    set best_offset [expr {abs($offset) - $chain_end_gain}]
+    foreach net [$block getNets] {
+        if {![string match ${prefix}_* [$net getName]] || $net eq $clock_net} continue
+        set driver ""
+        set sink ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {$sink eq "" && [[$iterm getMTerm] getName] eq "CLK"} {
+                set sink "[[$iterm getInst] getName]/CLK"
+            }
+        }
+        if {$driver eq "" || $sink eq ""} continue
+        lassign [inst_point $driver] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double([dbu])}]
+        if {$distance > $chain_end_reach} continue
+        set leaf_offset [expr {abs([clock_arrival $sink slow] - $core_mean)}]
+        if {$leaf_offset >= $best_offset} continue
+        set best $net
+        set best_offset $leaf_offset
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        puts [format "cts: chain end %s %.3f ns from the mean, no nearer leaf of its gate within reach" [$flop getName] $offset]
+        continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+    estimate_parasitics -placement
+    puts [format "cts: chain end %s %.3f ns from the mean, moved to %s %.1f um away, now %.3f ns" [$flop getName] \
+        $offset [$best getName] $best_distance [expr {[clock_arrival "[$flop getName]/CLK" slow] - $core_mean}]]
+}
+puts "cts: $moved chain ends moved to leaves nearer the mean arrival"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -131,6 +131,15 @@ set trunk_reach            1400.0
 set clock_relay_span       300.0
 
 
+# The scan chains' end flops, registers of the scan ports, are held
+# near clk_core's mean arrival at the slow corner, against the sign-off
+# limit of 0.5 ns: an end further off than the limit moves to the leaf
+# of its own gate within the reach that arrives nearest the mean, if
+# that gains at least the gain
+set chain_end_limit        0.30
+set chain_end_gain         0.05
+set chain_end_reach        200.0
+
 # Delay ahead of the small roots in shift, at most this many cells
 set scan_delay_cell        sky130_fd_sc_hd__clkdlybuf4s50_1
 set scan_delay_limit       12
