@@ -55,6 +55,8 @@ r29   17622be   sign-off       8     139,624 +0.364   0.000    +0.129   0       
 r30   39fa938   sign-off       4     86,914  +0.503   0.000    +0.092   0        0     46.94% of 4.746 mm2 core, release 1.3 spares, recorded
 r31   9ab215a   sign-off       4     86,914  +0.503   0.000    +0.092   0        0     46.94% of 4.746 mm2 core, release 1.3 signed off
 r31   9ab215a   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
+r33   ab05bfe   sign-off       8     137,143 +0.414   0.000    +0.125   0        0     46.73% of 5.690 mm2 core, gatesim and mutants open
+r33   467cd9f   sign-off       4     83,157  +0.453   0.000    +0.116   0        0     46.29% of 4.746 mm2 core, release 1.4 signed off
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -135,3 +137,8 @@ the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
   1.2's and the recording sign-off run in the working checkout.
 * ``r31_release_1_3.rst``: release 1.3's ``make signoff`` from a clone,
   release 1.3 and the derivative, and the release commit.
+* ``r32_loops_and_resets.rst``: the loop shifts rounded to nearest, the
+  core reset's reach into other reset domains, their tests, and the
+  measurements behind the interface's figures.
+* ``r33_release_1_4_and_2_1.rst``: both levels laid out anew from that
+  RTL, form by form, and their recording sign-off runs.
