@@ -214,6 +214,27 @@ S5   no spare supplies hold delay: a new path from  medium   one dlygate4sd3_1 i
      too, and buf_4 gives 0.05 ns                            ff each)
 ==== ============================================== ======== ================================================ ==========================================
 
+Four faults were found by failing tests after the RTL freeze and mended
+at both levels. They are listed in the following table with the run
+that found or showed each one (``runs/``).
+
+========================================= ================================ ======================== ========
+fault                                     fix                              failing test             run
+========================================= ================================ ======================== ========
+the frequency-word registers took a       both registers load only with a  testbench, ``registers`` r20, r26
+cancelled word after a channel clear      valid word (specification,       and ``pipes`` runs
+                                          section 16)
+the loops' shifts rounded towards minus   the shifts round to nearest      testbench, ``loops`` run r32
+infinity, so the timing integrator        (specification, sections 2,
+climbed and the frequency word drifted    5.1 and 5.2)
+the core reset's asynchronous assertion   the core reset is asserted on    ``make fifo-reset``      r32
+changed the inputs of flops outside it    clk_core edges (specification,
+between their edges                       section 10)
+a read met by a core reset was            the read data is held through a  testbench, ``resets``    r32
+acknowledged with 0                       core reset (specification,       run
+                                          section 10)
+========================================= ================================ ======================== ========
+
 2. Weaknesses
 =============
 

@@ -842,37 +842,12 @@ cycles later.
 
 The RTL was frozen at commit 94dc505. At freeze the block synthesized to
 55,262 cells with 7,876 registers at LANES = 4, whose area with every
-flop counted as its scan flop is 585,047 um2. From then on an RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit.
-
-The trial outline derived from that area with 8% of growth (core
-2,572.78 x 1,716.32 um) gave 49.3% on the routed block of the first full
-pass, because the clock trees, the repairs and the scan-enable tree grew
-the cell area by a third (run r06). The outline was therefore derived
-once more from that routed area (section 11.1) and fixed at a core of
-2,668.00 x 1,778.88 um and a die of 2,688.24 x 1,800.64 um, which the
-floorplan takes as fixed. Synthesis names the bits of unpacked arrays
-as the sign-off command's RTL reader does, which changes no logic.
-
-Four faults were mended in the RTL after the freeze, each found by a
-failing test, as listed in the following table. The block is laid out
-again from the current RTL on the fixed outline.
-
-========================================= ================================ =====================
-fault                                     fix                              failing test
-========================================= ================================ =====================
-the frequency-word registers took a       both registers load only with a  testbench,
-cancelled word after a channel clear      valid word (section 16)          ``registers`` run
-the loops' shifts rounded towards minus   the shifts round to nearest      testbench, ``loops``
-infinity, so the timing integrator        (sections 2, 5.1 and 5.2)        run
-climbed and the frequency word drifted
-the core reset's asynchronous assertion   the core reset is asserted on    ``make fifo-reset``
-changed the inputs of flops outside it    clk_core edges (section 10)
-between their edges
-a read met by a core reset was            the read data is held through a  testbench, ``resets``
-acknowledged with 0                       core reset (section 10)          run
-========================================= ================================ =====================
+flop counted as its scan flop is 585,047 um2. The outline of section
+11.1 is fixed from then on. An RTL change after the freeze needs a
+reason from a report, a review or a failing test, given in its commit,
+and the block is then laid out again from the current RTL on the fixed
+outline. Synthesis names the bits of unpacked arrays as the sign-off
+command's RTL reader does, which changes no logic.
 
 15. Full-rate derivative
 ========================
@@ -1236,22 +1211,8 @@ reference model is unchanged.
 ----------------------------
 
 The derivative's RTL was frozen at commit eba9970 and its testbench at
-commit 5b955d5. The first full pass (run r18) called for no RTL change.
-Its own checks missed only the clock targets, which the tree of section
-15.11 meets, and its setup misses at ss (0.19 ns at most, on four
-endpoints) are the output-overflow flags, which run from the output
-unit in G3 to the register bank in the interface region across the die
-and lose the interface region's early clock. They close by the late
-clock of section 15.11, with their timing at the register port
-unchanged (runs r22 to r24).
-
-The RTL changes after the freeze are those of section 14, made at both
-levels. The derivative's west interface took the word hold of section
-16 first, after the completed testbench's pipes run (run r20) had
-cleared a channel while its word sat in the tracking unit's output
-register. The derivative's assertions start at the first reset, which
-leaves the netlist unchanged. The derivative is laid out again from its
-current RTL on its fixed outline.
+commit 5b955d5. The rule of section 14 applies to both, and an RTL
+change in a module that both levels share is made at both levels.
 
 The outline is fixed from the routed cell, tap and macro area of the
 first full pass at 46% and 1.5:1, wide, as shown in the following table.
