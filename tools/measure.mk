@@ -103,3 +103,33 @@ measure-overlap:
 	rm -rf $(OVERLAP_DIR) && mkdir -p $(OVERLAP_DIR)/release $(OVERLAP_DIR)/x8
 	$(call measure_runs,$(OVERLAP_DIR)/release,$(RELEASE_RTL),$(OVERLAP_RUNS))
 	$(call measure_runs,$(OVERLAP_DIR)/x8,$(X8_RTL),$(wordlist 1,2,$(OVERLAP_RUNS)))
+
+# Pull-in of the timing loop against the input level at the reset gains,
+# eight amplitudes a run: from the right phase, from half a symbol off and
+# from 2.4 samples off (the slowest start phase of a sweep in steps of
+# 0.05 samples), the amplitudes from the interface's bound up from that
+# phase, and 20,000 symbols at low levels, at both levels
+PULLIN_DIR  := build/measure_pullin
+PULLIN_RUNS := $(foreach early,0 2.0 2.4,$(foreach seed,1 2 3,test=pullin,seed=$(seed),early=$(early))) \
+               $(foreach seed,1 2 3,test=pullin,seed=$(seed),early=2.4,amplitude_first=1400,amplitude_step=50) \
+               $(foreach seed,1 2,test=pullin,seed=$(seed),early=2.0,amplitude_first=450,amplitude_step=50,pullin_symbols=20000)
+
+measure-pullin:
+	rm -rf $(PULLIN_DIR) && mkdir -p $(PULLIN_DIR)/release $(PULLIN_DIR)/x8
+	$(call measure_runs,$(PULLIN_DIR)/release,$(RELEASE_RTL),$(PULLIN_RUNS))
+	$(call measure_runs,$(PULLIN_DIR)/x8,$(X8_RTL),$(PULLIN_RUNS))
+
+# Runs of equal symbols after a random lead-in, every word applied to
+# the NCO: the list from 28 to 5,000 symbols, runs of 16 to 30 in steps
+# of 2, the list at KF = 8, and the list with the words kept from the
+# NCO, at both levels
+EQUAL_DIR  := build/measure_runs
+EQUAL_RUNS := $(foreach seed,1 2 3 4,test=equal_runs,seed=$(seed)) \
+              $(foreach seed,1 2 3 4,test=equal_runs,seed=$(seed),run_first=16,run_step=2) \
+              $(foreach seed,1 2,test=equal_runs,seed=$(seed),loop_gain=828) \
+              $(foreach seed,1 2,test=equal_runs,seed=$(seed),nco_words=0)
+
+measure-runs:
+	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_DIR)/release $(EQUAL_DIR)/x8
+	$(call measure_runs,$(EQUAL_DIR)/release,$(RELEASE_RTL),$(EQUAL_RUNS))
+	$(call measure_runs,$(EQUAL_DIR)/x8,$(X8_RTL),$(EQUAL_RUNS))
