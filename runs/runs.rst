@@ -57,6 +57,8 @@ r31   9ab215a   sign-off       4     86,914  +0.503   0.000    +0.092   0       
 r31   9ab215a   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 r33   ab05bfe   sign-off       8     137,143 +0.414   0.000    +0.125   0        0     46.73% of 5.690 mm2 core, gatesim and mutants open
 r33   467cd9f   sign-off       4     83,157  +0.453   0.000    +0.116   0        0     46.29% of 4.746 mm2 core, release 1.4 signed off
+r34   a19268e   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   timing pull-in and runs of equal symbols
+r34   a19268e   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   the same on the derivative's RTL
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -142,3 +144,6 @@ the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
   measurements behind the interface's figures.
 * ``r33_release_1_4_and_2_1.rst``: both levels laid out anew from that
   RTL, form by form, and their recording sign-off runs.
+* ``r34_loop_measurements.rst``: the timing loop's pull-in against the
+  input level and start phase, runs of equal symbols with the words
+  applied, and the bounds that the interface states.

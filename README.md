@@ -143,12 +143,13 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
   change nothing that the interface defines (runs r20 and r25); the
   sign-off command's proof runs under a fixed CPU limit that the
   configuration's patience does not raise (run r25).
-- After a long run of equal symbols the frequency loop has followed the
-  steady tone (the word reaches about 22,900 after 5,000 equal symbols),
-  and decisions stay wrong for some 600 to 700 symbols while it returns
-  (run r32). The `loops` run judges case B from 700 symbols after the
-  run for that reason. This is the frequency loop's non-data-aided
-  discriminator, which the rounding repair does not change.
+- With the words applied at the reset gains, decisions stay right after
+  runs of up to 28 equal symbols; longer runs must be randomized in the
+  data (interface, section 2; run r34).
+- The timing loop pulls in from any start phase within 1,000 symbols
+  only from an envelope of 1,400 on; below it, from a phase near half a
+  symbol, it takes thousands of symbols, and at 725 to 775 it can go on
+  slipping (interface, section 2; run r34).
 - The timing loop follows periods of 4.000 to 4.012 samples at the reset
   gains (interface, section 2; run r32); above that it slips.
 - The `loops` run was not shown to refuse shifts that round towards
