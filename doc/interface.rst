@@ -55,23 +55,20 @@ from 4.000 to 4.012 samples. At longer periods it slips symbols, and at
 
 At the reset value of LOOP_GAIN, a period of 4.000 samples and 5 LSB rms
 of noise, the timing loop pulls in from any start phase within 1,000
-symbols at an envelope of 1,400 to 2,047 on ``smp_i`` and ``smp_q``:
-every decision from there on is right. Below 1,400 it keeps lock from the
-right phase, but from a phase near half a symbol it takes up to 2,600
-symbols at 1,050, 8,800 at 700 to 900 and 20,000 at 500 (none pulled in
-within 20,000 at 450 or less), and at 725 to 775 it can go on slipping a
-symbol every 600 to 2,500 symbols, which sets the channel's
+symbols at an envelope of 1,400 to 2,047 on ``smp_i`` and ``smp_q``.
+Below 1,400 it keeps lock once it has it, but from a phase near half a
+symbol it can take thousands of symbols to pull in (up to 5,500 at 900,
+8,200 at 700 and 19,900 at 500). At 725 to 775 it can go on
+slipping a symbol every 600 to 2,500 symbols, which sets the channel's
 history-overflow flag.
 
-The frequency loop is not data-aided, so it takes a run of equal symbols
-for an offset. At the reset value of LOOP_GAIN, with every word applied
-to the NCO (section 3), an envelope of 2,000 and 40 LSB rms of noise, the
-decisions stay right after runs of up to 28 equal symbols. Some longer
-runs leave wrong decisions (from 32 symbols on, a quarter of the runs of
-64), and after 512 or more, 140 to 250 decisions over the next 500 to
-1,100 symbols are wrong. Data with longer runs must be randomized, or KF raised, which
-slows the frequency loop's pull-in (at KF = 8 runs of up to 256 left
-none wrong).
+The frequency loop is not data-aided, so a run of equal symbols is a
+steady tone to it. At the reset value of LOOP_GAIN, with every word
+applied to the NCO (section 3), an envelope of 2,000 and 40 LSB rms of
+noise, the decisions stay right after runs of up to 28 equal symbols.
+Data with longer runs must be randomized, or KF raised, which slows the
+frequency loop's pull-in (at KF = 8, runs of up to 256 symbols leave
+every decision right).
 
 ====== =============================== ===============================
 LANES  sustained symbol rate, all      samples per cycle, all channels
