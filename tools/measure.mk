@@ -59,10 +59,11 @@ measure-queues:
 MEASURE_JOBS ?= 3
 RELEASE_RTL   = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# $(1) folder, $(2) RTL files, $(3) runs as comma-joined plusargs
+# $(1) folder, $(2) RTL files, $(3) runs as comma-joined plusargs,
+# $(4) the testbench if not the project's own
 define measure_runs
 	@printf '%s\n' $(3) | xargs -P $(MEASURE_JOBS) -I RUN sh -c \
-	    '$(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv tb/fleurance_msd_tb.sv \
+	    '$(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv $(or $(4),tb/fleurance_msd_tb.sv) \
 	        $(2) sim/*.v -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	        $$(echo "+RUN" | sed "s/,/ +/g") > $(1)/RUN.log 2>&1; echo $$? > $(1)/RUN.rc'
 	@for run in $(3); do \
@@ -110,14 +111,22 @@ measure-overlap:
 # 0.05 samples), the amplitudes from the interface's bound up from that
 # phase, and 20,000 symbols at low levels, at both levels
 PULLIN_DIR  := build/measure_pullin
+MEASURE_TB  := build/measure_tb/fleurance_msd_tb.sv
 PULLIN_RUNS := $(foreach early,0 2.0 2.4,$(foreach seed,1 2 3,test=pullin,seed=$(seed),early=$(early))) \
                $(foreach seed,1 2 3,test=pullin,seed=$(seed),early=2.4,amplitude_first=1400,amplitude_step=50) \
                $(foreach seed,1 2,test=pullin,seed=$(seed),early=2.0,amplitude_first=450,amplitude_step=50,pullin_symbols=20000)
 
-measure-pullin:
+# The locked testbench with the measurement tests patched in
+$(MEASURE_TB): tb/fleurance_msd_tb.sv tests/cases/loop_measurements.patch
+	rm -rf $(@D) && mkdir -p $(@D)/tb
+	cp tb/fleurance_msd_tb.sv $(@D)/tb/
+	patch -s -d $(@D) -p1 < tests/cases/loop_measurements.patch
+	mv $(@D)/tb/fleurance_msd_tb.sv $@
+
+measure-pullin: $(MEASURE_TB)
 	rm -rf $(PULLIN_DIR) && mkdir -p $(PULLIN_DIR)/release $(PULLIN_DIR)/x8
-	$(call measure_runs,$(PULLIN_DIR)/release,$(RELEASE_RTL),$(PULLIN_RUNS))
-	$(call measure_runs,$(PULLIN_DIR)/x8,$(X8_RTL),$(PULLIN_RUNS))
+	$(call measure_runs,$(PULLIN_DIR)/release,$(RELEASE_RTL),$(PULLIN_RUNS),$(MEASURE_TB))
+	$(call measure_runs,$(PULLIN_DIR)/x8,$(X8_RTL),$(PULLIN_RUNS),$(MEASURE_TB))
 
 # Runs of equal symbols after a random lead-in, every word applied to
 # the NCO: the list from 28 to 5,000 symbols, runs of 16 to 30 in steps
@@ -129,7 +138,7 @@ EQUAL_RUNS := $(foreach seed,1 2 3 4,test=equal_runs,seed=$(seed)) \
               $(foreach seed,1 2,test=equal_runs,seed=$(seed),loop_gain=828) \
               $(foreach seed,1 2,test=equal_runs,seed=$(seed),nco_words=0)
 
-measure-runs:
+measure-runs: $(MEASURE_TB)
 	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_DIR)/release $(EQUAL_DIR)/x8
-	$(call measure_runs,$(EQUAL_DIR)/release,$(RELEASE_RTL),$(EQUAL_RUNS))
-	$(call measure_runs,$(EQUAL_DIR)/x8,$(X8_RTL),$(EQUAL_RUNS))
+	$(call measure_runs,$(EQUAL_DIR)/release,$(RELEASE_RTL),$(EQUAL_RUNS),$(MEASURE_TB))
+	$(call measure_runs,$(EQUAL_DIR)/x8,$(X8_RTL),$(EQUAL_RUNS),$(MEASURE_TB))
