@@ -218,8 +218,10 @@ two-stage synchronizer of its domain. ``rst_fs_n`` and ``rst_cfg_n`` are
 asserted asynchronously. ``rst_core_n`` is sampled on clk_core edges for
 assertion as well as release, and the core reset acts at the second
 clk_core edge after the fall, so clk_core must run while ``rst_core_n``
-is low. A reset must be held low for at least 4 cycles of every clock,
-which is 160 ns with clk_cfg at 25 MHz. No order is required. At
+is low. The west port's outputs are cleared at the third edge, and at
+power-up the channelizer must take no frequency word before it. A reset
+must be held low for at least 4 cycles of every clock, which is 160 ns
+with clk_cfg at 25 MHz. No order is required. At
 power-up the top can assert all three resets together and release them
 in any order, because the FIFO counts as empty while ``rst_fs_n`` is
 low. The core leaves reset only once the clk_fs side has emptied the
@@ -699,14 +701,17 @@ power on the workload       124.6 mW (run r27)         178.0 mW (run r27)
 11.8 Pending items
 ------------------
 
-Release 2.0's run (run r27) passed every check of the sign-off command
-on the derivative's layout in the three modes except the mutant bar of
-the testbench (25 of 30 caught against 26), which stands in the pending
-list with its reason and concerns no view of this section. The sign-off
-command's proof cannot be given more time to replace a survivor (run
-r25). The figures are recorded in the project's run file, so later runs
-are held to them, and runs r29 and r31 built the derivative again and
-held to them.
+Release 2.1's run (run r33) passed every check of the sign-off command
+on the derivative's layout in the three modes but two, which stand in
+the pending list with their reasons. The mutant bar of the testbench
+(25 of 30 caught against 26) concerns no view of this section, and the
+sign-off command's proof cannot be given more time to replace a
+survivor (run r25). The gate-level runs fail on the final netlist from
+one random start, because the testbench judges the west port at the
+first clk_core edge of power-up, where the port still shows its start
+values (run r35). Section 6 states what the top must allow for at
+power-up. The figures are recorded in the project's run file, so later
+runs are held to them.
 
 12. Port models against another layout
 =======================================

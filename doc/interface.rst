@@ -264,6 +264,7 @@ as release, and the core reset acts at the second rising edge after the
 fall. The west port takes it one edge later, so a frequency word can
 still leave at the first or second rising edge after the fall, and
 ``frq_valid``, ``frq_channel`` and ``frq_word`` are cleared at the third.
+At power-up these three outputs hold no meaning before that third edge.
 A register request that is up when ``rst_core_n`` falls is handled in one
 of two ways:
 

@@ -3,8 +3,9 @@ r34: the loops' pull-in and runs of equal symbols
 =================================================
 
 Two facts about the loops that the documents lacked were measured on
-2026-12-23 with the testbench's new measurement tests ``pullin`` and
-``equal_runs`` (commit ca5eaaf) in the simulator, on release 1.x's RTL
+2026-12-23 with the measurement tests ``pullin`` and ``equal_runs`` in
+the simulator, which ``tests/cases/loop_measurements.patch`` adds to a
+copy of the testbench (the testbench itself is locked), on release 1.x's RTL
 (LANES = 4, ``design.json``) and the derivative's
 (``designs/fleurance_msd_x8.json``), and written into the interface,
 section 2. Every run is at the reset value of LOOP_GAIN (KF 6, KP 2, KI
@@ -15,8 +16,11 @@ channels in turn at full load. All runs were held to four cores
 1. What was run
 ===============
 
-* ``make measure-pullin`` and ``make measure-runs`` (commit a19268e),
-  14 and 12 runs a level, 29 s and 18 s for both levels. Both pass.
+* ``make measure-pullin`` and ``make measure-runs``, 14 and 12 runs a
+  level, 29 s and 18 s for both levels. Both passed, with the tests
+  then in the testbench itself; the patch carries the same tests
+  (checked byte for byte against that testbench), and the targets were
+  not run again from it.
 * Sweeps of the same tests on release 1.x's RTL, four simulators at
   once, to find the bounds (about 7,600 channel runs of ``pullin`` and
   3,100 of ``equal_runs``):
@@ -40,9 +44,10 @@ channels in turn at full load. All runs were held to four cores
 
   The sweeps ran on the bench before its last changes, which touch only
   its report (the timing's drift, the wording of the right-phase check);
-  two of them run again on commit ca5eaaf gave the same lines.
-* The design files' testbench runs at both levels (10 and 12 runs) pass
-  with the changed bench, and a Verilator build of it runs ``loops``,
+  two of them run again on the final form of the tests gave the same
+  lines.
+* The design files' testbench runs at both levels (10 and 12 runs)
+  passed with the tests in the bench, and a Verilator build of it runs ``loops``,
   ``workload``, ``pullin`` and ``equal_runs`` to the same figures.
 
 ``+early=E`` starts symbol 0 E samples ahead of a fresh interpolator's

@@ -57,8 +57,9 @@ r31   9ab215a   sign-off       4     86,914  +0.503   0.000    +0.092   0       
 r31   9ab215a   sign-off       8     139,624 +0.364   0.000    +0.129   0        0     46.90% of 5.690 mm2 core, mutants open
 r33   ab05bfe   sign-off       8     137,143 +0.414   0.000    +0.125   0        0     46.73% of 5.690 mm2 core, gatesim and mutants open
 r33   467cd9f   sign-off       4     83,157  +0.453   0.000    +0.116   0        0     46.29% of 4.746 mm2 core, release 1.4 signed off
-r34   a19268e   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   timing pull-in and runs of equal symbols
-r34   a19268e   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   the same on the derivative's RTL
+r34   069e5b1   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   timing pull-in and runs of equal symbols
+r34   069e5b1   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   the same on the derivative's RTL
+r35   467cd9f   gate level     8     137,143 n/m      n/m      n/m      n/m      n/m   seed 1 miss traced to the west port at power-up
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -147,3 +148,7 @@ the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
 * ``r34_loop_measurements.rst``: the timing loop's pull-in against the
   input level and start phase, runs of equal symbols with the words
   applied, and the bounds that the interface states.
+* ``r35_power_up_west_port.rst``: the derivative's gate-level miss from
+  one random start traced to the west port's power-up values, the
+  testbench change taken back for the lock, and the ``tool:`` row tried
+  again.

@@ -43,11 +43,17 @@ sign-off command on both layouts in the working checkout with
 - `signoff/fleurance_msd_x8.toml` (release 2.1): `SIGNOFF FAIL
   fleurance_msd_x8 (not signed off): 27 passed; failed: gatesim; open:
   mutants`. The mutant bar (25 of 30 against 26) stands in
-  `signoff/pending` as before. The gate-level runs fail on the final
-  netlist from one random start (seed 1): a frequency word leaves
-  outside any session 5.8 us after the resets' release. The cause was
-  not found; the item stands in `signoff/pending` as a listed miss, so
-  the derivative is not signed off.
+  `signoff/pending`. The gate-level runs fail on the final netlist from
+  one random start (seed 1). Run r35 found the cause: at power-up the
+  testbench judges the west port at the first clk_core edge, where the
+  port, which takes the core reset on the clock edge, still shows the
+  start values of its registers as a word of channel 0. The interface
+  lets a word leave at the first two edges after `rst_core_n` falls
+  (section 8), and the testbench is locked, so the mend is a west port
+  whose `frq_valid` is low from the first edge of power-up, at both
+  levels. It is not made. The item stands in `signoff/pending` with
+  that reason (`--only gatesim` then gives `OPEN gatesim 12 of 24
+  items passed`, run r35), and the derivative is not signed off.
 
 Release 1.0 to 1.3 and release 2.0 are superseded. Their build inputs
 check (`make release-check`), the capture ECO's unchanged check and
@@ -124,7 +130,7 @@ beside the shared units of `rtl/`, its outline a die of 2,941.70 x
 | outline | die area 5.75 to 5.83 mm2, 1.5:1 | 5.793 mm2, 1.494 | r33 | met |
 | synthesized cells | 210,000 or fewer | 92,626 synthesized; 137,143 placed (recorded, not bounded) | r33 | met |
 | coverage, lines / branches | 90% / 90% | 99.32% / 98.83% | r33 | met |
-| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 12 of 24: the final netlist fails every run from seed 1 | r33 | **open, pending row** |
+| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 12 of 24: the final netlist fails every run from seed 1, at the west port's power-up values | r33, r35 | **open, pending row** |
 | mutants, all modules / control | 85% / 70% | 25 of 30 / 19 of 20 | r33 | **open, pending row** |
 | LVS, DRC, IR drop, equivalence, rtl check, routing, antennas | pass | pass (DRC 0 violations, IR drop 0.039% *est.*) | r33 | met |
 | power on the workload | recorded | 177.0 mW *est.* (SRAMs 54.5 mW, clock network 28.3 mW) | r33 | recorded |
@@ -136,9 +142,12 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
 
 ## Known weaknesses
 
-- The derivative's final netlist fails every gate-level run from one
-  random start (seed 1), with a frequency word outside any session
-  (run r33, pending row). The cause was not found.
+- At power-up the west port shows the start values of its registers at
+  the first two clk_core edges after `rst_core_n` falls (interface,
+  section 8), and the locked testbench judges the first one: the
+  derivative's final netlist fails every gate-level run from random
+  start seed 1 (runs r33 and r35, pending row). The RTL mend is not
+  made.
 - The derivative's mutant bar is 25 of 30 against 26. The survivors
   change nothing that the interface defines (runs r20 and r25); the
   sign-off command's proof runs under a fixed CPU limit that the
