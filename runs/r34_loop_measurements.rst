@@ -18,9 +18,9 @@ channels in turn at full load. All runs were held to four cores
 
 * ``make measure-pullin`` and ``make measure-runs``, 14 and 12 runs a
   level, 29 s and 18 s for both levels. Both passed, with the tests
-  then in the testbench itself; the patch carries the same tests
-  (checked byte for byte against that testbench), and the targets were
-  not run again from it.
+  then in the testbench itself. The patch carries the same tests
+  (checked byte for byte against that testbench), and both targets
+  passed again from it (23 s and 16 s).
 * Sweeps of the same tests on release 1.x's RTL, four simulators at
   once, to find the bounds (about 7,600 channel runs of ``pullin`` and
   3,100 of ``equal_runs``):
