@@ -231,7 +231,10 @@ refusing a broken input. `make spares-handoff` writes the views for the
 top and `make spares-compare` compares their port models with those of
 the spare stage's start. `make measure-latency`, `measure-periods` and
 `measure-overlap` run the measurement tests behind the interface's
-figures (run r32).
+figures (run r32). `make measure-pullin` and `measure-runs` run the
+tests of the timing loop's pull-in and of runs of equal symbols (run
+r34), which `tests/cases/loop_measurements.patch` adds to a copy of the
+testbench, because the testbench is locked.
 
 ## Tools
 
