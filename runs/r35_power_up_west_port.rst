@@ -90,6 +90,15 @@ crossing entry, its recovery and removal timing and the core reset
 boundary check extended to it, and both levels laid out and signed off
 again. That was not done in this run.
 
+``make ci`` was run by hand through ``.ci/run`` in a clean clone at
+commit b8cefda with an empty home: it passed in 27 minutes, beside
+other runs. Its derivative mutant check drew the survivors 11
+(``interp0_phase`` never reset), 13 (``lanes_busy`` stuck at 1), 15
+(``coef_gate_open`` held at 1 after a coefficient write), 23 (the
+select of the FIFO reset's bypass stuck at 0), 28 and 99, with 16 set
+aside and one proved equivalent. The draw has moved since run r25 with
+the RTL, so the pending row's reason now names these.
+
 The capture configuration's ``tool:`` row was tried again with the
 sign-off command at version 1.6d, in a clone at commit 9ab215a
 (``make capture``, then ``--only frozen``): the check still stops with

@@ -149,7 +149,7 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
   start seed 1 (runs r33 and r35, pending row). The RTL mend is not
   made.
 - The derivative's mutant bar is 25 of 30 against 26. The survivors
-  change nothing that the interface defines (runs r20 and r25); the
+  change nothing that the interface defines (runs r25 and r35); the
   sign-off command's proof runs under a fixed CPU limit that the
   configuration's patience does not raise (run r25).
 - With the words applied at the reset gains, decisions stay right after
