@@ -361,15 +361,16 @@ ci:
 # tools/spares.mk). The unit test of the core reset across FIFO pushes
 # and its refusal of the broken resets run here for both levels, whose
 # reset and output units are shared; the structural check of the core
-# reset's boundary runs on each level's synthesized netlist.
-ci-release: function lanes-check fifo-reset fifo-reset-fails place equivalence reset-domains reset-domains-fails \
-            early check-floorplan check-floorplan-fails ci-spares-eco
+# reset's boundary runs on each level's synthesized netlist, and the
+# power-up test of the west port's valid flag on each level's RTL.
+ci-release: function lanes-check fifo-reset fifo-reset-fails power-up power-up-fails place equivalence \
+            reset-domains reset-domains-fails early check-floorplan check-floorplan-fails ci-spares-eco
 
-# The derivative: function checks, flow through placement, equivalence,
-# the core reset's boundary, its early sign-off in every mode and its
-# floorplan and scan check
+# The derivative: function checks, the west port's power-up test, flow
+# through placement, equivalence, the core reset's boundary, its early
+# sign-off in every mode and its floorplan and scan check
 ci-x8:
-	$(MAKE) LEVEL=x8 function place equivalence reset-domains early check-floorplan
+	$(MAKE) LEVEL=x8 function power-up power-up-fails place equivalence reset-domains early check-floorplan
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -495,20 +495,11 @@ def functional_constants(design, scan_port):
     return known
 
 
-def core_reset_nets(design, prefix, scan_port):
-    """The core reset: from the synchronizer's flops through every cell
-    that, in functional mode, passes one input on as it is or inverted
-    (buffers, inverters, delay cells, the scan-mode mux)."""
-    known = functional_constants(design, scan_port)
-    stages = [name for name in design.flops() if name.startswith(prefix + ".")]
-    if not stages:
-        raise CheckError(f"no flop of {prefix} in the netlist")
-    reached = set()
-    for name in stages:
-        for pin in design.cell(name)["outputs"]:
-            net = design.net(name, pin)
-            if net:
-                reached.add(net)
+def followers(design, nets, known):
+    """The given nets and every net that a cell passes one of them on to,
+    as it is or inverted, in functional mode (buffers, inverters, delay
+    cells, a mux held by scan mode)."""
+    reached = set(nets)
     queue = collections.deque(reached)
     while queue:
         net = queue.popleft()
@@ -520,7 +511,32 @@ def core_reset_nets(design, prefix, scan_port):
                 if result and result[0] == net and target and target not in reached:
                     reached.add(target)
                     queue.append(target)
-    return reached, stages
+    return reached
+
+
+def core_reset_nets(design, prefix, scan_port):
+    """The core reset: from the synchronizer's flops through every cell
+    that passes one input on in functional mode."""
+    known = functional_constants(design, scan_port)
+    stages = [name for name in design.flops() if name.startswith(prefix + ".")]
+    if not stages:
+        raise CheckError(f"no flop of {prefix} in the netlist")
+    outputs = set()
+    for name in stages:
+        for pin in design.cell(name)["outputs"]:
+            net = design.net(name, pin)
+            if net:
+                outputs.add(net)
+    return followers(design, outputs, known), stages
+
+
+def port_reset_nets(design, port, scan_port):
+    """The core reset port's own net and the nets that pass it on in
+    functional mode."""
+    if design.netlist.ports.get(port) != "input":
+        raise CheckError(f"no input port {port}")
+    known = functional_constants(design, scan_port)
+    return followers(design, {design.find(port)}, known)
 
 
 # ------------------------------------------------------------------
@@ -620,11 +636,17 @@ def synchroniser_sources(path):
     return names
 
 
-def check(design, prefix, scan_port, port_patterns, synchronised):
+def check(design, prefix, reset_port, scan_port, port_patterns, synchronised):
     reset_nets, stages = core_reset_nets(design, prefix, scan_port)
+    pin_nets = port_reset_nets(design, reset_port, scan_port)
 
-    # Flops by their clear
-    sources, others, unreset = set(), set(), set()
+    # Flops by their clear. Flops cleared by the core reset port itself
+    # are held cleared whenever the core reset acts: it falls only at a
+    # clk_core edge after one that sampled the port low, and the port
+    # stays low for at least four clk_core cycles, longer than the core
+    # reset's clear takes to settle. They are counted apart and are no
+    # sinks.
+    sources, others, unreset, held = set(), set(), set(), set()
     tree = set()
     for name in design.flops():
         if name in stages:
@@ -634,6 +656,8 @@ def check(design, prefix, scan_port, port_patterns, synchronised):
         if any(net in reset_nets for net in clears):
             sources.add(name)
             tree.update(net for net in clears if net in reset_nets)
+        elif clears and all(net in pin_nets for net in clears):
+            held.add(name)
         elif clears:
             others.add(name)
         else:
@@ -702,7 +726,7 @@ def check(design, prefix, scan_port, port_patterns, synchronised):
             pairs[key][0].add(instance)
             pairs[key][1].add(net if name == "port" else name)
     return {
-        "tree": len(tree), "sources": len(sources), "others": len(others),
+        "tree": len(tree), "sources": len(sources), "others": len(others), "held": len(held),
         "written": len(written), "gates": gates, "ports": ports, "sinks": len(sinks),
         "excused": excused, "pairs": pairs,
     }
@@ -722,6 +746,8 @@ def main():
                         help="sign-off configuration whose [[crossing]] entries name the synchronizers")
     parser.add_argument("--core-reset", default="u_core_reset",
                         help="instance of the core reset synchronizer")
+    parser.add_argument("--core-reset-port", default="rst_core_n",
+                        help="core reset input port, whose own clear is held through a core reset")
     parser.add_argument("--scan-mode", default="scan_mode", help="scan mode port")
     parser.add_argument("--port", action="append", dest="ports",
                         help="functional output ports, as patterns (default frq_*, fs_*, cfg_*)")
@@ -733,7 +759,8 @@ def main():
         synchronised = synchroniser_sources(arguments.crossings)
         cells = read_liberty(arguments.liberty)
         design = Design(Netlist(arguments.netlist), cells)
-        result = check(design, arguments.core_reset, arguments.scan_mode, port_patterns, synchronised)
+        result = check(design, arguments.core_reset, arguments.core_reset_port, arguments.scan_mode,
+                       port_patterns, synchronised)
     except (CheckError, ValueError, KeyError, IndexError) as error:
         print(f"reset_domains: FAIL {arguments.netlist}: {error}")
         return 1
@@ -741,7 +768,8 @@ def main():
     counts = (f"{result['sources']} flops cleared by the core reset from {amount(result['tree'], 'net')}, "
               f"{result['sinks']} sinks (D and enable pins of {result['others']} flops on other resets "
               f"and of {result['written']} unreset flops they write, {result['gates']} gate enables, "
-              f"{result['ports']} port bits), {amount(result['excused'], 'pair')} at synchronizer first stages")
+              f"{result['ports']} port bits), {amount(result['excused'], 'pair')} at synchronizer first stages, "
+              f"{amount(result['held'], 'flop')} cleared by the core reset port itself")
     pairs = result["pairs"]
     for (source, sink, unit), (flops, ends) in sorted(pairs.items()):
         print(f"reset_domains: FAIL {source} ({amount(len(flops), 'flop')}) reaches {sink} "

@@ -122,6 +122,12 @@ to     = ["u_core_reset.first_stage"]
 reason = "first stage of the core reset synchronizer, which has no asynchronous reset: the reset is asserted and released on clk_core edges so that flops outside the core reset, which have core flops in their input cones, never see it act between edges; the second stage, on the same clock, also waits for the synchronized flush flag on release"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_west_if.frq_valid", "u_west_if.frq_channel", "u_west_if.frq_word"]
+reason = "the west port's valid flag, cleared at once by the pin as fs_valid and cfg_ack are by their own resets, so that it is low from the start of a reset whatever state the core reset synchronizer starts from; the pin rises while the core reset still holds the flag's D at 0, for at least two clk_core edges. Channel and word load only while the pin is high, so that they hold from the fall until the core reset clears them on an edge; a fall inside their setup window can load part of a word, while the flag is already low. Tested by make power-up and the testbench's resets run"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_output.u_core_sync.first_stage"]

@@ -266,6 +266,7 @@ module fleurance_msd #(
     msd_west_if_x8 u_west_if (
         .clk               (clk_if),
         .rst_n             (rst_n),
+        .core_rst_n        (rst_core_n),
         .smp_valid         (smp_valid),
         .smp_channel       (smp_channel),
         .smp_i             (smp_i),
