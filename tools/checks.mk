@@ -8,7 +8,7 @@ CELL_SIM    := -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_
 
 .PHONY: checks checks-fails clock-report clock-report-trial clock-report-fails \
         scan-shift scan-shift-fails reset-x reset-x-fails fifo-reset fifo-reset-fails \
-        reset-domains reset-domains-fails
+        reset-domains reset-domains-fails power-up power-up-fails
 
 checks: clock-report scan-shift reset-x fifo-reset reset-domains
 checks-fails: clock-report-fails scan-shift-fails reset-x-fails fifo-reset-fails reset-domains-fails
@@ -124,6 +124,32 @@ reset-x-fails: $(RTL) tests/cases/reset_x_cfg_ack.patch
 	@echo "reset check found cfg_ack unknown"
 
 # ------------------------------------------------------------------
+# West port's valid flag at power-up
+# ------------------------------------------------------------------
+
+POWER_UP_CASE := $(CHECKS_DIR)/power_up_case
+
+# $(1) RTL files, $(2) log
+POWER_UP = mkdir -p $(dir $(2)) && \
+    $(SIMULATOR) sim --top power_up_tb -G LANES=$(LANES) --threads $(THREADS) \
+    tests/power_up_tb.sv $(1) sim/*.v $(CELL_SIM) > $(2) 2>&1
+
+power-up: $(RTL) tests/power_up_tb.sv
+	@$(call POWER_UP,$(RTL),$(CHECKS_DIR)/power_up/power_up.log); status=$$?; \
+	    grep "power_up" $(CHECKS_DIR)/power_up/power_up.log; exit $$status
+
+# The valid flag on the core reset alone must be seen high or unknown
+# after the first edges of power-up
+power-up-fails: $(RTL) tests/power_up_tb.sv tests/cases/west_valid_core_reset.patch
+	rm -rf $(POWER_UP_CASE) && mkdir -p $(POWER_UP_CASE)
+	cp -r rtl $(POWER_UP_CASE)/rtl
+	patch -s -d $(POWER_UP_CASE) -p1 < tests/cases/west_valid_core_reset.patch
+	@if $(call POWER_UP,$(addprefix $(POWER_UP_CASE)/,$(RTL)),$(POWER_UP_CASE)/power_up.log); then \
+	    echo "power-up test passed the valid flag on the core reset alone"; exit 1; fi
+	@grep -m 3 "power_up: frq_valid is" $(POWER_UP_CASE)/power_up.log
+	@echo "power-up test found the valid flag set at power-up"
+
+# ------------------------------------------------------------------
 # Core reset across FIFO pushes
 # ------------------------------------------------------------------
 
@@ -171,8 +197,9 @@ reset-domains: $(NETLIST) $(SRAM_LIBS)
 	@$(RESET_DOMAINS) $(NETLIST)
 
 # The second read stage with its clear on the core reset again must be
-# named at the FIFO's write pointer
-reset-domains-fails: $(NETLIST) $(SRAM_LIBS) tests/cases/reset_domains_clear.sed
+# named at the FIFO's write pointer, and the west port's valid flag
+# cleared by another reset than the rst_core_n port at the tracking unit
+reset-domains-fails: $(NETLIST) $(SRAM_LIBS) tests/cases/reset_domains_clear.sed tests/cases/reset_domains_port.sed
 	@mkdir -p $(RESET_DOMAINS_CASE)
 	sed -f tests/cases/reset_domains_clear.sed $(NETLIST) > $(RESET_DOMAINS_CASE)/$(DESIGN).v
 	@if cmp -s $(NETLIST) $(RESET_DOMAINS_CASE)/$(DESIGN).v; then \
@@ -181,3 +208,10 @@ reset-domains-fails: $(NETLIST) $(SRAM_LIBS) tests/cases/reset_domains_clear.sed
 	    cat $(RESET_DOMAINS_CASE)/reset_domains.log; echo "reset domain check passed a boundary flop on the core reset"; exit 1; fi
 	@grep "FAIL u_output.stage2_valid .* reaches D of u_output.u_fifo.write_binary" $(RESET_DOMAINS_CASE)/reset_domains.log
 	@echo "reset domain check found the second read stage on the core reset"
+	sed -f tests/cases/reset_domains_port.sed $(NETLIST) > $(RESET_DOMAINS_CASE)/$(DESIGN)_port.v
+	@if cmp -s $(NETLIST) $(RESET_DOMAINS_CASE)/$(DESIGN)_port.v; then \
+	    echo "reset_domains_port.sed changed nothing"; exit 1; fi
+	@if $(RESET_DOMAINS) $(RESET_DOMAINS_CASE)/$(DESIGN)_port.v > $(RESET_DOMAINS_CASE)/reset_domains_port.log 2>&1; then \
+	    cat $(RESET_DOMAINS_CASE)/reset_domains_port.log; echo "reset domain check passed the port's valid flag on another reset"; exit 1; fi
+	@grep "FAIL u_tracking.* reaches D of u_west_if.frq_valid" $(RESET_DOMAINS_CASE)/reset_domains_port.log
+	@echo "reset domain check found the west port's valid flag on another reset"
