@@ -214,7 +214,7 @@ S5   no spare supplies hold delay: a new path from  medium   one dlygate4sd3_1 i
      too, and buf_4 gives 0.05 ns                            ff each)
 ==== ============================================== ======== ================================================ ==========================================
 
-Four faults were found by failing tests after the RTL freeze and mended
+Five faults were found by failing tests after the RTL freeze and mended
 at both levels. They are listed in the following table with the run
 that found or showed each one (``runs/``).
 
@@ -233,6 +233,10 @@ between their edges                       section 10)
 a read met by a core reset was            the read data is held through a  testbench, ``resets``    r32
 acknowledged with 0                       core reset (specification,       run
                                           section 10)
+at power-up the west port showed its      ``frq_valid`` is cleared at once gate-level runs of the   r35, r36
+start values as a word after the first    by the ``rst_core_n`` pin        derivative's final
+clk_core edge, before the core reset      (specification, section 10)      netlist from seed 1;
+acted on it                                                                ``make power-up``
 ========================================= ================================ ======================== ========
 
 2. Weaknesses

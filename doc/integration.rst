@@ -218,8 +218,10 @@ two-stage synchronizer of its domain. ``rst_fs_n`` and ``rst_cfg_n`` are
 asserted asynchronously. ``rst_core_n`` is sampled on clk_core edges for
 assertion as well as release, and the core reset acts at the second
 clk_core edge after the fall, so clk_core must run while ``rst_core_n``
-is low. The west port's outputs are cleared at the third edge, and at
-power-up the channelizer must take no frequency word before it. A reset
+is low. ``frq_valid`` falls at once with ``rst_core_n`` and is low while
+it is low, at power-up too; ``frq_channel`` and ``frq_word`` are cleared
+at the third edge, so the channelizer takes them only with ``frq_valid``
+(*Fleurance-MSD interface*, section 8). A reset
 must be held low for at least 4 cycles of every clock, which is 160 ns
 with clk_cfg at 25 MHz. No order is required. At
 power-up the top can assert all three resets together and release them

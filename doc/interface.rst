@@ -254,17 +254,21 @@ reset          own domain                           other domains
                                                     at all
 ============== ==================================== ==============================================================
 
-``fs_valid`` and ``cfg_ack`` change only on edges of their own clocks,
-except that their own domain's reset clears them at once.
+``fs_valid``, ``cfg_ack`` and ``frq_valid`` change only on edges of their
+own clocks, except that their own domain's reset clears them at once.
 After ``rst_core_n`` the registers hold their reset values, so every
 channel is enabled with the standard waveforms.
 
 ``rst_core_n`` is sampled on rising clk_core edges for assertion as well
 as release, and the core reset acts at the second rising edge after the
-fall. The west port takes it one edge later, so a frequency word can
-still leave at the first or second rising edge after the fall, and
-``frq_valid``, ``frq_channel`` and ``frq_word`` are cleared at the third.
-At power-up these three outputs hold no meaning before that third edge.
+fall. ``frq_valid`` falls at once with ``rst_core_n`` and stays low while
+it is low, at power-up too, so no frequency word leaves after the fall;
+a word on the port when ``rst_core_n`` falls may or may not be taken by
+the receiver. ``frq_channel`` and ``frq_word`` keep their values from the
+fall and are cleared at the third rising edge after it. If the fall
+comes within the setup time of an edge at which a word loads, they can
+keep part of that word, with ``frq_valid`` already low. At power-up they
+hold no meaning before that third edge.
 A register request that is up when ``rst_core_n`` falls is handled in one
 of two ways:
 

@@ -612,9 +612,9 @@ tree that holds delay cells for removal. At ss the clear lands up to about
 10 ns after the clk_core edge at which the reset acts, so a flop that the
 tree clears changes between edges, at a time that depends on the corner.
 The core flops that feed the FIFO's write side, the gate latches and the
-west port therefore have no clear. They take the core reset on the clock
-edge as a reset value selected ahead of D, which is timed like any other
-path. The following table lists them.
+west port's word registers therefore have no clear. They take the core
+reset on the clock edge as a reset value selected ahead of D, which is
+timed like any other path. The following table lists them.
 
 ==================================== ================= =============================================
 flop                                 unit              receiver
@@ -624,19 +624,34 @@ flop                                 unit              receiver
 ``rd_data``                          soft ring         FIFO entries
 ``chan_clear``                       register bank     FIFO write pointer and entries, and the core
 ``gate_enable``                      gate control      regional clock-gate latches
-``frq_valid``, ``frq_channel``,      west port         the receiver outside the block
-``frq_word``
+``frq_channel``, ``frq_word``        west port         the receiver outside the block
 ==================================== ================= =============================================
 
 These flops take the reset one clk_core edge after the rest of the core,
-at the third rising edge after ``rst_core_n`` falls. No flop that the tree
-clears may reach, through logic alone, the D or enable input of a FIFO
-flop or of a flop in the clk_fs or clk_cfg domain, a gate enable or an
-output port. The one exception is the acknowledge, which keeps its clear
-because it enters the clk_cfg synchronizer. The SRAM macros' input
+at the third rising edge after ``rst_core_n`` falls.
+
+No flop that the tree clears may reach, through logic alone, the D or
+enable input of a FIFO flop or of a flop in the clk_fs or clk_cfg
+domain, a gate enable or an output port. The exceptions are the
+acknowledge, which keeps its clear because it enters the clk_cfg
+synchronizer, and ``frq_valid``, which the pin holds cleared (below). The SRAM macros' input
 registers are outside this rule and still take enables and addresses from
 flops that the tree clears. The data registers of the metric lanes carry
 no reset and are qualified by valid flags that the core reset clears.
+
+The west port's ``frq_valid`` is cleared by the ``rst_core_n`` pin itself,
+at once, as ``fs_valid`` and ``cfg_ack`` are by their own resets. At
+power-up the core reset synchronizer starts from any state and acts at
+the first or second clk_core edge, and a flag that waited for it would
+show its start value as a word after the first edge. The word registers
+load only while the pin is high, so they hold from the fall until the
+core reset clears them. The pin rises while the core reset still holds
+the flag's D at 0 for at least two edges, so its release needs no
+synchronizer. While the pin is low the flag is held cleared, so the core
+reset's clear, which lands between edges, cannot reach it through the
+tracking unit: the core reset falls only at an edge after one that
+sampled the pin low, and the pin stays low for at least four clk_core
+cycles.
 
 The core's read data register holds the value of the last read through a
 core reset. An acknowledge that is already in the clk_cfg synchronizer
@@ -1234,7 +1249,8 @@ die (10 um margin)                 2,941.70 x 1,969.28 um (5.7930 mm2,
 
 The west interface's 21 frequency-word registers (``frq_channel``, 3
 bits, and ``frq_word``, 18 bits) load only with a valid word from the
-tracking unit, while ``frq_valid`` is loaded in every cycle. A word
+tracking unit and ``rst_core_n`` high, while ``frq_valid`` is loaded in
+every cycle. A word
 that a channel clear cancels in the tracking unit's output register
 therefore never reaches the port, and both outputs keep the last word's
 values between words, as *Fleurance-MSD interface*, section 3,
