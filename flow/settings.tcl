@@ -125,9 +125,14 @@ set clock_root_branches    8
 set clock_branch_reach     20.0
 set clock_relay_distance   600.0
 
-# Longest trunk from the clk_core mux to a gate, which a clkbuf_16
-# drives within 90% of the 0.75 ns slew limit at the slow corner
-set trunk_reach            1400.0
+# Longest trunk from the clk_core mux to a gate. At 1,400 um the gate
+# of G3 sat at the limit, 1,371 um from its trunk driver, and sign-off's
+# extraction read 0.831 ns at its clock pin against the 0.75 ns limit at
+# the slow corner, where the flow's own read 0.738 ns (run r36). The
+# trunk's wire part of the slew grows with the square of its length,
+# so 1,200 um keeps it near 0.65 ns by sign-off's extraction, with room
+# for a route with more layer changes.
+set trunk_reach            1200.0
 set clock_relay_span       300.0
 
 
