@@ -908,6 +908,16 @@ west_figures $::env(STAGE_DIR)/after.rpt "spares: after the spares" $port_regist
 set after [west_misses 0.0 0.0]
 puts "spares: $after endpoints under zero after the spares"
 
+# The start cells can't be resized, so a net that the router's detours
+# take over the slew limit stops the stage; the nets near the limit are
+# kept from detours (paths.tcl)
+set slew_over [sta::max_slew_violation_count]
+puts "spares: $slew_over pins over their slew limit after the spares"
+if {$slew_over > 0} {
+    report_check_types -max_slew -violators -digits 4
+    error "spares: $slew_over pins over their slew limit after the spares"
+}
+
 # One line a group, then one a cell, with its dont_touch as the stage
 # left it before the save
 set channel [open $::env(STAGE_DIR)/groups.rpt w]
