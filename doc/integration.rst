@@ -805,8 +805,9 @@ Spares placed in any free site made the router move over 1,300 other
 nets, 44 of them clock nets, and moved port arcs by up to 35.9 ps (run
 r30). The spares therefore keep clear of the met1 wiring of the nets on
 each port's worst paths, on the 50 worst setup and hold paths of each
-path group, and of every clock net (*Fleurance-MSD detector
-specification*, section 17.4).
+path group, of every clock net, and of every net whose slew at the
+slow corner is over 0.417 ns, which a detour could take over the limit
+(*Fleurance-MSD detector specification*, section 17.4).
 
 13.4 Procedure for a later metal-only change
 --------------------------------------------

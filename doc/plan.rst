@@ -492,7 +492,8 @@ trunk      one clkbuf_16 beside the mux for each gate,       G1 to G4
            driving the wire to that gate (twice the width
            and spacing of the layer)
 gate       at the centroid of its region's sinks, at most    G1 to G4
-           1,400 um east of the mux
+           1,200 um east of the mux (1,400 um in the
+           derivative, section 15)
 root       clkbuf_16 beside the gate, at most 8 branches     G1 to G4
 branch     clkbuf_16 beside its driver, at most 3 leaves,    all
            or one SRAM pin
@@ -1170,7 +1171,9 @@ freeze from the routed cell, tap and macro area of the first full pass.
 
 In release 1.x the farthest gated region reached 3.364 ns of insertion
 at ss against 3.5 ns, with every gate within 1,400 um of the clock mux
-(section 8.1). At about 0.22 ns per 400 um of trunk at ss, the 136 ps of
+(section 8.1 then allowed 1,400 um; it allows 1,200 um since sign-off
+read 0.831 ns of slew at a gate 1,371 um from its trunk driver, run
+r36). At about 0.22 ns per 400 um of trunk at ss, the 136 ps of
 margin covers about 250 um of added trunk. At 76,000 cells the core is
 about 9% higher than release 1.x's and the band about 16 to 22% longer,
 which moves the farthest gates 220 to 300 um east, to about 1,650 um
@@ -1428,9 +1431,12 @@ start database (``eco/spares/spares.tcl``):
   orientation; tie cells keep a site free on each side, filled with
   fill_1 as in the flow (npc.2). No spare goes under the met1 wiring
   (or a via to met1) of a net on the worst path through any port, on
-  one of the 50 worst setup or hold paths of any path group, or of a
-  clock net: the router would move such a net to reach the spare's
-  pins, and the hand-off models and the worst paths would move with it.
+  one of the 50 worst setup or hold paths of any path group, of a
+  clock net, or of a net whose slew at the slow corner is over the limit
+  divided by 1.8 (0.417 ns): the router would move such a net to reach
+  the spare's pins, and the hand-off models, the worst paths or, with a
+  detour, the slew would move with it. A pin over its slew limit after
+  the spares stops the stage, since no start cell may be resized.
   Every start cell is locked and kept from sizing, every start net from
   buffering; the legalizer then runs over the block as a check.
 
