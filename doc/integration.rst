@@ -703,17 +703,13 @@ power on the workload       124.6 mW (run r27)         178.0 mW (run r27)
 11.8 Pending items
 ------------------
 
-Release 2.1's run (run r33) passed every check of the sign-off command
-on the derivative's layout in the three modes but two, which stand in
-the pending list with their reasons. The mutant bar of the testbench
-(25 of 30 caught against 26) concerns no view of this section, and the
-sign-off command's proof cannot be given more time to replace a
-survivor (run r25). The gate-level runs fail on the final netlist from
-one random start, because the testbench judges the west port at the
-first clk_core edge of power-up, where the port still shows its start
-values (run r35). Section 6 states what the top must allow for at
-power-up. The figures are recorded in the project's run file, so later
-runs are held to them.
+Release 2.2's run (run r36) passed every check of the sign-off command
+on the derivative's layout in the three modes but one, which stands in
+the pending list with its reason. The mutant bar of the testbench (25 of
+30 caught against 26) concerns no view of this section, and the sign-off
+command's proof cannot be given more time to replace a survivor (run
+r25). The figures are recorded in the project's run file, so later runs
+are held to them.
 
 12. Port models against another layout
 =======================================

@@ -43,22 +43,22 @@ fleurance_msd_spares,bench_cycles_per_symbol,8
 fleurance_msd_spares,bench_decision_feedback_cycles,8
 fleurance_msd_spares,bench_frequency_latency_cycles,15
 fleurance_msd_spares,bench_lanes,4
-fleurance_msd_spares,cell_area_um2,795096
+fleurance_msd_spares,cell_area_um2,801938
 fleurance_msd_spares,core_area_um2,4.74605e+06
 fleurance_msd_spares,die_area_um2,4.84055e+06
 fleurance_msd_spares,die_aspect,1.49294
-fleurance_msd_spares,excepted_endpoints,440
+fleurance_msd_spares,excepted_endpoints,484
 fleurance_msd_spares,exceptions,20
-fleurance_msd_spares,hold_slack_ns,0.116452
+fleurance_msd_spares,hold_slack_ns,0.133738
 fleurance_msd_spares,lane_cycles_per_symbol,32
 fleurance_msd_spares,max_delays_ns,71.111
 fleurance_msd_spares,metric_lanes,4
 fleurance_msd_spares,period_ns,11.111
-fleurance_msd_spares,power_mw,122.402
-fleurance_msd_spares,setup_slack_ns,0.452864
-fleurance_msd_spares,synth_cells,55377
-fleurance_msd_spares,timed_endpoints,69157
-fleurance_msd_spares,wire_length_um,3.16435e+06
+fleurance_msd_spares,power_mw,122.57
+fleurance_msd_spares,setup_slack_ns,0.040619
+fleurance_msd_spares,synth_cells,56203
+fleurance_msd_spares,timed_endpoints,69160
+fleurance_msd_spares,wire_length_um,3.20339e+06
 fleurance_msd_west,bench_cycles_per_symbol,8
 fleurance_msd_west,bench_decision_feedback_cycles,8
 fleurance_msd_west,bench_frequency_latency_cycles,16
@@ -83,21 +83,21 @@ fleurance_msd_x8,bench_cycles_per_symbol,4
 fleurance_msd_x8,bench_decision_feedback_cycles,4
 fleurance_msd_x8,bench_frequency_latency_cycles,13
 fleurance_msd_x8,bench_lanes,8
-fleurance_msd_x8,cell_area_um2,1.24104e+06
+fleurance_msd_x8,cell_area_um2,1.23422e+06
 fleurance_msd_x8,core_area_um2,5.6896e+06
 fleurance_msd_x8,decision_feedback_cycles,4
 fleurance_msd_x8,die_area_um2,5.79303e+06
 fleurance_msd_x8,die_aspect,1.49379
-fleurance_msd_x8,excepted_endpoints,440
+fleurance_msd_x8,excepted_endpoints,484
 fleurance_msd_x8,exceptions,20
 fleurance_msd_x8,frequency_latency_cycles,16
-fleurance_msd_x8,hold_slack_ns,0.124517
+fleurance_msd_x8,hold_slack_ns,0.116286
 fleurance_msd_x8,max_delays_ns,71.111
 fleurance_msd_x8,metric_lanes,8
 fleurance_msd_x8,period_ns,11.111
-fleurance_msd_x8,power_mw,177.001
-fleurance_msd_x8,setup_slack_ns,0.413604
+fleurance_msd_x8,power_mw,177.202
+fleurance_msd_x8,setup_slack_ns,0.411402
 fleurance_msd_x8,symbol_cycles,4
-fleurance_msd_x8,synth_cells,92626
-fleurance_msd_x8,timed_endpoints,93535
-fleurance_msd_x8,wire_length_um,5.50288e+06
+fleurance_msd_x8,synth_cells,94802
+fleurance_msd_x8,timed_endpoints,93538
+fleurance_msd_x8,wire_length_um,5.44494e+06

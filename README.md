@@ -21,42 +21,44 @@ review findings with their tests are in
 
 ## Status
 
-**Release 1.4** (release 1.x, LANES = 4) and **release 2.1** (the
-full-rate derivative, LANES = 8) are commit `467cd9f`. Both levels
-were laid out anew from the current RTL, which mends three faults of
-release 1.3 and 2.0 (run r32): the timing and frequency loops' shifts
-round to nearest (specification, sections 2, 5.1 and 5.2), the core
-reset is asserted on clk_core edges and the flops that feed the FIFO's
-write side, the clock-gate latches and the west port take it on the
-clock edge (specification, section 10), and the register bank keeps its
-read data through a core reset (interface, section 8). Run r33 ran the
+**Release 1.5** (release 1.x, LANES = 4) and **release 2.2** (the
+full-rate derivative, LANES = 8) are laid out from commit `90a79b0`
+(the derivative's layout inputs are the same from `224b15e` on). They
+mend the power-up fault of release 1.4 and 2.1 at both levels: the west
+port's `frq_valid` is now cleared at once by the `rst_core_n` pin, so it
+is low from power-up whatever state the core reset synchronizer starts
+from, and `frq_channel` and `frq_word` load only while the pin is high
+(interface, section 8; specification, section 10). Release 1.4's and
+2.1's port took the core reset on the clock edge, and at power-up showed
+its start values as a word after the first clk_core edge, which failed
+every gate-level run of release 2.1's final netlist from random start
+seed 1 (runs r33 and r35). Release 1.x's flow also moved with it: the
+trunk to a regional gate is at most 1,200 um long, and the spare stage
+keeps clear of the nets near the slew limit (run r36). Run r36 ran the
 sign-off command on both layouts in the working checkout with
 `--record`:
 
-- `signoff/fleurance_msd_spares.toml` (release 1.4, modes func, shift
+- `signoff/fleurance_msd_spares.toml` (release 1.5, modes func, shift
   and capture, on the layout with spares): `SIGNOFF PASS
   fleurance_msd_spares: 30 passed; not applicable: rebuilt, levels,
-  faults, record`. Release 1.4 is signed off; no pending row. Its own
+  faults, record`. Release 1.5 is signed off; no pending row. Its own
   checks passed: the clock report beside the spare stage's start, the
   scan shift with the spare flops counted apart, the four-state reset,
   placement, utilization and the spare check.
-- `signoff/fleurance_msd_x8.toml` (release 2.1): `SIGNOFF FAIL
-  fleurance_msd_x8 (not signed off): 27 passed; failed: gatesim; open:
-  mutants`. The mutant bar (25 of 30 against 26) stands in
-  `signoff/pending`. The gate-level runs fail on the final netlist from
-  one random start (seed 1). Run r35 found the cause: at power-up the
-  testbench judges the west port at the first clk_core edge, where the
-  port, which takes the core reset on the clock edge, still shows the
-  start values of its registers as a word of channel 0. The interface
-  lets a word leave at the first two edges after `rst_core_n` falls
-  (section 8), and the testbench is locked, so the mend is a west port
-  whose `frq_valid` is low from the first edge of power-up, at both
-  levels. It is not made. The item stands in `signoff/pending` with
-  that reason (`--only gatesim` then gives `OPEN gatesim 12 of 24
-  items passed`, run r35), and the derivative is not signed off.
+- `signoff/fleurance_msd_x8.toml` (release 2.2): `SIGNOFF OPEN
+  fleurance_msd_x8 (not signed off): 28 passed; open: mutants; not
+  applicable: frozen, rebuilt, levels, faults, record`. The gate-level
+  runs pass, 24 of 24 items, seed 1 on the final netlist among them, and
+  the pending row for them is gone. The mutant bar (25 of 30 against 26,
+  the same six survivors as run r35) stands in `signoff/pending`, so the
+  derivative is not signed off. Its own checks passed: clock report,
+  scan shift through 8 chains of 10,811 flops, the four-state reset, the
+  core reset across FIFO pushes, the reset boundary, placement and
+  utilization.
 
-Release 1.0 to 1.3 and release 2.0 are superseded. Their build inputs
-check (`make release-check`), the capture ECO's unchanged check and
+Release 1.4 and 2.1 (commit `467cd9f`) are superseded by release 1.5 and
+2.2. Release 1.0 to 1.3 and release 2.0 are superseded too. Their build
+inputs check (`make release-check`), the capture ECO's unchanged check and
 release 1.2's ECO (`tools/west.mk`, `eco/west/`,
 `scripts/eco_cones.py`, `designs/fleurance_msd_west.json`) are no
 longer part of the build or CI; they stay in the tree and run at commit
@@ -67,37 +69,37 @@ No tag marks a release; each is named by its commit.
 
 ## Release 1.x
 
-Release 1.4 is built by the flow from synthesis, then the capture stage
+Release 1.5 is built by the flow from synthesis, then the capture stage
 (`eco/capture.tcl`, which times capture beside func and shift and
 repairs it; it found nothing to repair), then the spare stage
 (`eco/spares`, specification, section 17) on the capture stage's
-database. Every figure below is from run r33 unless the run column names
+database. Every figure below is from run r36 unless the run column names
 another (runs/runs.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r33 | met |
-| metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r33 | met |
-| frequency-correction latency | 18 cycles or less | 15 cycles at most over the runs | r33 | met at the accepted rates |
+| lane cycles per symbol (cycles per symbol x lanes) | 32 or less | 8.0 x 4 = 32 | r36 | met |
+| metric lanes | 4 to 8 | 4 (11.25 Msym/s over all channels) | r36 | met |
+| frequency-correction latency | 18 cycles or less | 15 cycles at most over the runs | r36 | met at the accepted rates |
 | periods the timing loop follows at the reset gains | stated | 4.000 to 4.012 samples (interface, section 2) | r32 | stated |
-| setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.453 / +1.922 / +2.514 ns | r33 | met |
-| hold, func, ss / tt / ff | 0 or more | +0.575 / +0.218 / +0.116 ns | r33 | met |
-| setup, shift and capture, ss / tt / ff | 0 or more | +5.954 / +12.392 / +14.954 ns | r33 | met |
-| hold, shift and capture, ss / tt / ff | 0 or more | +0.454 / +0.218 / +0.116 ns | r33 | met |
-| clocks: clock-pin slew at tt, port registers within 0.5 ns of the mean | 150 ps; pass | 118.9 ps; 21 of 21 items pass | r33 | met |
-| spares, frozen against the capture stage's DEF | no start cell moved, removed or resized; the spare flops the one exception | 7 of 7 items pass | r33 | met |
-| spare check (groups, ties, cover, capacity, utilization) | specification, section 17 | every item passes | r33 | met |
-| utilization (cells, diodes, taps, macros over core) | 46% +-1 | 46.29% with the spares | r33 | met |
-| outline | 1.5:1, wide, fixed at freeze | die 2,688.24 x 1,800.64 um (4.841 mm2, 1.493) | r33 | met |
-| static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.038% at worst (est.) | r33 | met |
-| power on the workload | recorded | 122.4 mW, SRAMs 53.0 mW, leakage 0.068 mW (est.) | r33 | recorded |
-| DRC / LVS | clean | 0 violations / 11 of 11 items | r33 | met |
-| clock-domain crossings | every crossing listed | 13 of 13 items | r33 | met |
-| testbench | every run passes | 10 of 10 runs on the RTL (16 items), `loops` among them; gate level 20 of 20 | r33 | met |
-| coverage, lines / branches | 90% / 90% | 99.01% / 98.34% | r33 | met |
-| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r33 | met |
-| equivalence / RTL check | proved | 6 of 6 / 7 of 7 items | r33 | met |
-| cells (first estimate 37,000) | estimate | 55,377 synthesized (the sign-off command's count), 83,157 placed with the spares | r33 | recorded |
+| setup, func, ss / tt / ff, 5% OCV | 0 or more | +0.041 / +1.916 / +2.509 ns | r36 | met |
+| hold, func, ss / tt / ff | 0 or more | +0.617 / +0.246 / +0.134 ns | r36 | met |
+| setup, shift and capture, ss / tt / ff | 0 or more | +8.320 / +13.708 / +15.768 ns | r36 | met |
+| hold, shift and capture, ss / tt / ff | 0 or more | +0.455 / +0.246 / +0.134 ns | r36 | met |
+| clocks: clock-pin slew at tt, port registers within 0.5 ns of the mean | 150 ps; pass | 121.0 ps; 21 of 21 items pass | r36 | met |
+| spares, frozen against the capture stage's DEF | no start cell moved, removed or resized; the spare flops the one exception | 7 of 7 items pass | r36 | met |
+| spare check (groups, ties, cover, capacity, utilization) | specification, section 17 | every item passes (223 groups, 3,665 spares) | r36 | met |
+| utilization (cells, diodes, taps, macros over core) | 46% +-1 | 46.43% with the spares | r36 | met |
+| outline | 1.5:1, wide, fixed at freeze | die 2,688.24 x 1,800.64 um (4.841 mm2, 1.493) | r36 | met |
+| static IR drop per rail, SRAMs at 5 mW | 3% or less | 0.038% at worst (est.) | r36 | met |
+| power on the workload | recorded | 122.6 mW, SRAMs 53.0 mW, leakage 0.068 mW (est.) | r36 | recorded |
+| DRC / LVS | clean | 0 violations / 11 of 11 items | r36 | met |
+| clock-domain crossings | every crossing listed | 14 of 14 items | r36 | met |
+| testbench | every run passes | 10 of 10 runs on the RTL (16 items), `loops` among them; gate level 20 of 20 | r36 | met |
+| coverage, lines / branches | 90% / 90% | 99.02% / 98.36% | r36 | met |
+| mutants, all modules / control | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | r36 | met |
+| equivalence / RTL check | proved | 6 of 6 / 7 of 7 items | r36 | met |
+| cells (first estimate 37,000) | estimate | 56,203 synthesized, 86,467 placed with the spares (the sign-off command's counts) | r36 | recorded |
 
 Figures that rest on the SRAM timing views are estimates, because the kit
 gives those views at the typical corner only (marked *est.*). The
@@ -106,50 +108,45 @@ the east port, which bounds the loop and does not count its stages (plan
 section 13). [doc/spares/spares.svg](doc/spares/spares.svg) shows the
 spare groups over the block.
 
-## Full-rate derivative (release 2.1)
+## Full-rate derivative (release 2.2)
 
 `fleurance_msd_x8` is the same block at LANES = 8 with a front end that
 serves two outputs per cycle (specification, section 15), so that it
 accepts full load, 22.5 Msym/s over all channels. Its RTL is `rtl/x8/`
 beside the shared units of `rtl/`, its outline a die of 2,941.70 x
-1,969.28 um. Every figure below is from run r33.
+1,969.28 um. Every figure below is from run r36 unless the run column
+names another.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| symbol cycles, eight channels at full load | 4.0 or less | 4.00 | r33 | met |
-| metric lanes | 8 | 8 | r33 | met |
-| decision feedback | 4 cycles or less | 4.00 | r33 | met |
-| frequency-correction latency | 18 cycles or less | 13 (workload), 16 at most over the runs | r33 | met |
+| symbol cycles, eight channels at full load | 4.0 or less | 4.00 | r36 | met |
+| metric lanes | 8 | 8 | r36 | met |
+| decision feedback | 4 cycles or less | 4.00 | r36 | met |
+| frequency-correction latency | 18 cycles or less | 13 (workload), 16 at most over the runs | r36 | met |
 | release 1.x's RTL at 8 lanes, same testbench | for comparison | no bound: up to 43 cycles while eight channels pull in, 27 for most words once locked at 4.000; one channel 12 cycles plus its lag (15 at most) | r32 | the reason for two pipes |
-| setup, func, ss / tt / ff | 0 or more | +0.414 / +1.979 / +2.541 ns | r33 | met |
-| hold, func, ss / tt / ff | 0 or more | +0.625 / +0.254 / +0.125 ns | r33 | met |
-| setup / hold, shift and capture, ss / tt / ff | 0 or more | +8.105 / +13.628 / +15.779 ns; +0.625 / +0.254 / +0.125 ns | r33 | met |
-| clocks: clock-pin slew at tt, port registers within 0.5 ns of the mean | 150 ps; pass | 136.0 ps; 21 of 21 items pass | r33 | met |
-| electrical, slack in every mode and corner, crossings | pass | 28 of 28, 72 of 72, 13 of 13 items | r33 | met |
-| utilization | 46% +-1 | 46.73% | r33 | met |
-| outline | die area 5.75 to 5.83 mm2, 1.5:1 | 5.793 mm2, 1.494 | r33 | met |
-| synthesized cells | 210,000 or fewer | 92,626 synthesized; 137,143 placed (recorded, not bounded) | r33 | met |
-| coverage, lines / branches | 90% / 90% | 99.32% / 98.83% | r33 | met |
-| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 12 of 24: the final netlist fails every run from seed 1, at the west port's power-up values | r33, r35 | **open, pending row** |
-| mutants, all modules / control | 85% / 70% | 25 of 30 / 19 of 20 | r33 | **open, pending row** |
-| LVS, DRC, IR drop, equivalence, rtl check, routing, antennas | pass | pass (DRC 0 violations, IR drop 0.039% *est.*) | r33 | met |
-| power on the workload | recorded | 177.0 mW *est.* (SRAMs 54.5 mW, clock network 28.3 mW) | r33 | recorded |
-| recorded figures | a row in `runs/signoff.csv` | 22 figures, written by run r33 | r33 | recorded |
+| setup, func, ss / tt / ff | 0 or more | +0.411 / +1.980 / +2.546 ns | r36 | met |
+| hold, func, ss / tt / ff | 0 or more | +0.616 / +0.245 / +0.116 ns | r36 | met |
+| setup / hold, shift and capture, ss / tt / ff | 0 or more | +5.692 / +12.295 / +14.914 ns; +0.616 / +0.245 / +0.116 ns | r36 | met |
+| clocks: clock-pin slew at tt, port registers within 0.5 ns of the mean | 150 ps; pass | 136.1 ps; 21 of 21 items pass | r36 | met |
+| electrical, slack in every mode and corner, crossings | pass | 28 of 28, 72 of 72, 14 of 14 items | r36 | met |
+| utilization | 46% +-1 | 46.61% | r36 | met |
+| outline | die area 5.75 to 5.83 mm2, 1.5:1 | 5.793 mm2, 1.494 | r36 | met |
+| synthesized cells | 210,000 or fewer | 94,802 synthesized; 129,915 placed, by the sign-off command's counts (recorded, not bounded) | r36 | met |
+| coverage, lines / branches | 90% / 90% | 99.32% / 98.84% | r36 | met |
+| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 24 of 24, seed 1 on the final netlist among them | r36 | met |
+| mutants, all modules / control | 85% / 70% | 25 of 30 / 19 of 20 | r36 | **open, pending row** |
+| LVS, DRC, IR drop, equivalence, rtl check, routing, antennas | pass | pass (DRC 0 violations, IR drop 0.039% *est.*) | r36 | met |
+| power on the workload | recorded | 177.2 mW *est.* (SRAMs 54.6 mW, clock network 28.9 mW) | r36 | recorded |
+| recorded figures | a row in `runs/signoff.csv` | 22 figures, written by run r36 | r36 | recorded |
 
 The hand-off views come from the final database (`make LEVEL=x8
-handoff`); they were not rebuilt in run r33. The derivative's routed
+handoff`); they were not rebuilt in runs r33 and r36. The derivative's routed
 layout is [doc/x8/layout.png](doc/x8/layout.png).
 
 ## Known weaknesses
 
-- At power-up the west port shows the start values of its registers at
-  the first two clk_core edges after `rst_core_n` falls (interface,
-  section 8), and the locked testbench judges the first one: the
-  derivative's final netlist fails every gate-level run from random
-  start seed 1 (runs r33 and r35, pending row). The RTL mend is not
-  made.
 - The derivative's mutant bar is 25 of 30 against 26. The survivors
-  change nothing that the interface defines (runs r25 and r35); the
+  change nothing that the interface defines (runs r25, r35 and r36); the
   sign-off command's proof runs under a fixed CPU limit that the
   configuration's patience does not raise (run r25).
 - With the words applied at the reset gains, decisions stay right after
@@ -164,6 +161,12 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
 - The `loops` run was not shown to refuse shifts that round towards
   zero, and the latency and period measurements give the same figures
   on the loops before the rounding repair (run r32).
+- `frq_valid` falls at once with `rst_core_n`, between clk_core edges,
+  and the word registers take the pin's fall on an edge: a fall within
+  their setup time can leave part of a word in them, with `frq_valid`
+  already low (interface, section 8). The crossing is listed with its
+  reason and not verified by the sign-off command; `make power-up`
+  tests the power-up only, on the RTL, from unknown start values.
 - The core reset's clear still reaches the core's flops through the
   reset tree up to about 10 ns after the edge at ss. The flops outside
   the core reset are protected by the boundary flops, which take the
@@ -172,6 +175,15 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
   registers, which it does not trace, may take a changing enable or
   address in the cycle after the reset acts, into an address that the
   reset has made unused (specification, section 10).
+- Release 1.5's setup slack at ss is +0.041 ns (release 1.4: +0.453),
+  on paths from the interpolator's phase to the correlator's products;
+  it fell when G3's gate moved 200 um west with the shorter trunk reach
+  (run r36). The flow's own timing read -0.178 ns on the same layout.
+- The flow's extraction reads a long clock trunk's slew lower than the
+  sign-off command's (0.738 against 0.831 ns at G3's gate, run r36), so
+  the flow's repairs do not see such a miss. Release 1.x's trunk reach of
+  1,200 um is the guard (0.613 ns at sign-off); the derivative's trunks
+  keep their reach of 1,400 um and read at most 0.45 ns in the flow.
 - The layout's area moves by a few tenths of a point from one RTL or
   flow change to the next (46.59% and 45.83% before the spares in two
   builds of nearly the same RTL, run r33), and the spares take about
@@ -198,18 +210,20 @@ levels at once, each on four threads. The release side runs the sign-off
 command's lock, design, bench, coverage and mutant checks on the RTL
 with the testbench, the elaboration check of the lane counts, the unit
 test of the core reset across FIFO pushes and its refusal of two broken
-resets (`make fifo-reset fifo-reset-fails`), the flow from synthesis
-through placement, equivalence of the placed netlist with the RTL, the
-structural check of the core reset's boundary on the synthesized netlist
-and its refusal of a broken one (`make reset-domains
-reset-domains-fails`), the early sign-off run in every mode, the
+resets (`make fifo-reset fifo-reset-fails`), the power-up test of the
+west port's valid flag from unknown start values and its refusal of a
+flag on the core reset alone (`make power-up power-up-fails`), the flow
+from synthesis through placement, equivalence of the placed netlist
+with the RTL, the structural check of the core reset's boundary on the
+synthesized netlist and its refusal of two broken ones (`make
+reset-domains reset-domains-fails`), the early sign-off run in every mode, the
 placement check, and then the flow to its final database, the capture
 stage, the spare stage, the spare check and its refusal of a broken
 layout, the scan rule's refusal of a flop outside the chains and the
 sign-off command's equivalence of the netlist with spares. The
-derivative's side runs its function checks, its flow through placement,
-equivalence, the structural check, its early sign-off in all three
-modes and its placement check.
+derivative's side runs its function checks, the power-up test and its
+refusal, its flow through placement, equivalence, the structural check,
+its early sign-off in all three modes and its placement check.
 
 `make signoff` signs off both levels, side by side where the machine has
 64 GB available (`SIGNOFF_PARALLEL_GB`), else one after the other. For
