@@ -142,3 +142,49 @@ measure-runs: $(MEASURE_TB)
 	rm -rf $(EQUAL_DIR) && mkdir -p $(EQUAL_DIR)/release $(EQUAL_DIR)/x8
 	$(call measure_runs,$(EQUAL_DIR)/release,$(RELEASE_RTL),$(EQUAL_RUNS),$(MEASURE_TB))
 	$(call measure_runs,$(EQUAL_DIR)/x8,$(X8_RTL),$(EQUAL_RUNS),$(MEASURE_TB))
+
+# A run of one length after every 150 to 500 random symbols, each channel
+# its own length, at the reset gains and at KF = 8, at both levels: the
+# share of runs followed by a wrong decision (scripts/run_rate.py). About
+# 1,700 simulations of 30,000 symbols a channel, so MEASURE_JOBS is best
+# raised to the cores free.
+RATE_DIR   := build/measure_rate
+RATE_SEEDS ?= 350
+RATE_MORE  ?= 100
+RATE_LISTS := run_first=0,run_step=4 run_first=32,run_step=8 run_first=96,run_step=32
+RATE_RUNS  := $(foreach seed,$(shell seq 1 $(RATE_SEEDS)),test=run_rate,seed=$(seed),run_first=0,run_step=4) \
+              $(foreach seed,$(shell seq 1 $(RATE_MORE)),$(foreach list,$(wordlist 2,3,$(RATE_LISTS)),test=run_rate,seed=$(seed),$(list))) \
+              $(foreach seed,$(shell seq 1 $(RATE_MORE)),$(foreach list,$(RATE_LISTS),test=run_rate,seed=$(seed),$(list),loop_gain=828))
+
+measure-rate: $(MEASURE_TB)
+	rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)/release $(RATE_DIR)/x8
+	@printf '%s\n' $(foreach run,$(RATE_RUNS),release/$(run) x8/$(run)) | xargs -P $(MEASURE_JOBS) -I RUN sh -c \
+	    'level=$$(dirname RUN); run=$$(basename RUN); \
+	     if [ $$level = release ]; then rtl="$(RELEASE_RTL)"; else rtl="$(X8_RTL)"; fi; \
+	     $(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv $(MEASURE_TB) \
+	        $$rtl sim/*.v -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	        $$(echo "+$$run" | sed "s/,/ +/g") > $(RATE_DIR)/RUN.log 2>&1; echo $$? > $(RATE_DIR)/RUN.rc'
+	python3 scripts/run_rate.py $(RATE_DIR) | tee $(RATE_DIR)/table.rst
+
+# The test refuses a channel that drops symbols (half a symbol off at an
+# envelope of 750, where the timing loop keeps slipping and the history
+# overflows), and the table script refuses a log with a channel's line cut
+RATE_FAILS := build/measure_rate_fails
+
+measure-rate-fails: $(MEASURE_TB)
+	rm -rf $(RATE_FAILS) && mkdir -p $(RATE_FAILS)/drop $(RATE_FAILS)/cut/release $(RATE_FAILS)/cut/x8
+	! $(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv $(MEASURE_TB) \
+	    $(RELEASE_RTL) sim/*.v -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    +test=run_rate +seed=1 +run_first=0 +run_step=0 +early=2.0 +rate_amplitude=750 +noise=5 +rate_symbols=10000 \
+	    > $(RATE_FAILS)/drop/run.log 2>&1
+	grep -q 'BENCH FAIL .*dropped at a full history' $(RATE_FAILS)/drop/run.log
+	@for level in release x8; do \
+	    if [ $$level = release ]; then rtl="$(RELEASE_RTL)"; else rtl="$(X8_RTL)"; fi; \
+	    $(SIMULATOR) sim --top fleurance_msd_tb --threads 1 tb/msd_model_pkg.sv $(MEASURE_TB) \
+	        $$rtl sim/*.v -DFUNCTIONAL -DUNIT_DELAY= $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	        +test=run_rate +seed=1 +run_first=32 +run_step=8 +rate_symbols=10000 > $(RATE_FAILS)/cut/$$level/run.log 2>&1; \
+	    echo $$? > $(RATE_FAILS)/cut/$$level/run.rc; \
+	done
+	python3 scripts/run_rate.py $(RATE_FAILS)/cut
+	sed -i -f tests/cases/run_rate_line_cut.sed $(RATE_FAILS)/cut/x8/run.log
+	! python3 scripts/run_rate.py $(RATE_FAILS)/cut
