@@ -62,13 +62,41 @@ symbol it can take thousands of symbols to pull in (up to 5,500 at 900,
 slipping a symbol every 600 to 2,500 symbols, which sets the channel's
 history-overflow flag.
 
-The frequency loop is not data-aided, so a run of equal symbols is a
-steady tone to it. At the reset value of LOOP_GAIN, with every word
-applied to the NCO (section 3), an envelope of 2,000 and 40 LSB rms of
-noise, the decisions stay right after runs of up to 28 equal symbols.
-Data with longer runs must be randomized, or KF raised, which slows the
-frequency loop's pull-in (at KF = 8, runs of up to 256 symbols leave
-every decision right).
+The frequency loop uses no decisions, so a run of equal symbols is a
+steady tone to it, and the word moves towards that tone for as long as
+the run lasts. Decisions after the run can be wrong until the word has
+come back. Whether they are depends also on how far the word has already
+wandered with the data, so a run length gives a rate of wrong decisions
+and not a bound. The following table gives the share of runs followed by
+at least one wrong decision before the next run, with a run of the
+stated length after every 150 to 500 random symbols, every word applied
+to the NCO (section 3), an envelope of 2,000, 40 LSB rms of noise and the
+right start phase. Each share comes from 4,500 to 32,000 runs at each
+``LANES`` value, and the two agree within 0.3 points. No run slipped the
+symbol count.
+
+============ ==================== ====================
+run length   KF = 6 (reset value) KF = 8 (0x0000_0828)
+============ ==================== ====================
+no run       0.01%                none of 9,137
+4            none of 31,646       none of 9,051
+8            0.02%                none of 8,943
+12           0.01 to 0.02%        none of 8,795
+16           0.09%                none of 8,721
+20           0.19%                none of 8,621
+24           0.6%                 none of 8,506
+28           1.5%                 none of 8,399
+32           3.4%                 none of 8,349
+48           20%                  none of 7,990
+56           32%                  0.15%
+64           42%                  0.4%
+96           68%                  7%
+128          93%                  18 to 19%
+160 to 320   every run            33 to 74%
+============ ==================== ====================
+
+Where these shares are too high for the link, the data must be
+randomized, or KF raised, which slows the frequency loop's pull-in.
 
 ====== =============================== ===============================
 LANES  sustained symbol rate, all      samples per cycle, all channels

@@ -1170,18 +1170,16 @@ release 1.x showed (run r11). The outline is derived again at the RTL
 freeze from the routed cell, tap and macro area of the first full pass.
 
 In release 1.x the farthest gated region reached 3.364 ns of insertion
-at ss against 3.5 ns, with every gate within 1,400 um of the clock mux
-(section 8.1 then allowed 1,400 um; it allows 1,200 um since sign-off
-read 0.831 ns of slew at a gate 1,371 um from its trunk driver, run
-r36). At about 0.22 ns per 400 um of trunk at ss, the 136 ps of
-margin covers about 250 um of added trunk. At 76,000 cells the core is
-about 9% higher than release 1.x's and the band about 16 to 22% longer,
-which moves the farthest gates 220 to 300 um east, to about 1,650 um
-from the mux and 3.49 to 3.53 ns. Section 8.1's 1,400 um therefore does
-not hold for the derivative. Each region's insertion is budgeted from
-the band length of the trial outline before placement, and at least
-0.1 ns is won back on the longest trunk by a measure of the tree
-structure, which the derivative's flow records with its figures at
+at ss against 3.5 ns, measured on a layout with gates up to 1,400 um
+from the clock mux. At about 0.22 ns per 400 um of trunk at ss, the 136
+ps of margin covers about 250 um of added trunk. At 76,000 cells the
+core is about 9% higher than release 1.x's and the band about 16 to 22%
+longer, which moves the farthest gates 220 to 300 um east, to about
+1,650 um from the mux and 3.49 to 3.53 ns. The reach of section 8.1
+therefore does not hold for the derivative. Each region's insertion is
+budgeted from the band length of the trial outline before placement,
+and at least 0.1 ns is won back on the longest trunk by a measure of the
+tree structure, which the derivative's flow records with its figures at
 placement and on the routed block.
 
 The derivative's tree differs from section 8.1 in four ways (runs r17,

@@ -62,6 +62,8 @@ r34   069e5b1   simulation     8     n/m     n/m      n/m      n/m      n/m     
 r35   467cd9f   gate level     8     137,143 n/m      n/m      n/m      n/m      n/m   seed 1 miss traced to the west port at power-up
 r36   224b15e   sign-off       8     129,915 +0.411   0.000    +0.116   0        0     46.61% of 5.690 mm2 core, release 2.2, mutants open
 r36   90a79b0   sign-off       4     86,467  +0.041   0.000    +0.134   0        0     46.43% of 4.746 mm2 core, release 1.5 signed off
+r37   371351f   simulation     4     n/m     n/m      n/m      n/m      n/m      n/m   wrong decisions after runs of equal symbols
+r37   371351f   simulation     8     n/m     n/m      n/m      n/m      n/m      n/m   the same on the derivative's RTL
 ===== ========= ============== ===== ======= ======== ======== ======== ======== ===== ========================
 
 Cells after synthesis count every cell that synthesis maps. Cells after
@@ -158,3 +160,6 @@ the synthesis log's, which counts the 7 SRAMs too (55,971 and 55,075).
   the ``rst_core_n`` pin at both levels, its tests, the trunk reach and
   the spare stage's slew rule that release 1.x's layout needed, and the
   recording sign-off runs of release 1.5 and 2.2.
+* ``r37_equal_run_rate.rst``: the share of runs of equal symbols
+  followed by wrong decisions, by run length, at the reset gains and at
+  KF = 8, which replaced the interface's bounds on run length.

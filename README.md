@@ -23,19 +23,8 @@ review findings with their tests are in
 
 **Release 1.5** (release 1.x, LANES = 4) and **release 2.2** (the
 full-rate derivative, LANES = 8) are laid out from commit `90a79b0`
-(the derivative's layout inputs are the same from `224b15e` on). They
-mend the power-up fault of release 1.4 and 2.1 at both levels: the west
-port's `frq_valid` is now cleared at once by the `rst_core_n` pin, so it
-is low from power-up whatever state the core reset synchronizer starts
-from, and `frq_channel` and `frq_word` load only while the pin is high
-(interface, section 8; specification, section 10). Release 1.4's and
-2.1's port took the core reset on the clock edge, and at power-up showed
-its start values as a word after the first clk_core edge, which failed
-every gate-level run of release 2.1's final netlist from random start
-seed 1 (runs r33 and r35). Release 1.x's flow also moved with it: the
-trunk to a regional gate is at most 1,200 um long, and the spare stage
-keeps clear of the nets near the slew limit (run r36). Run r36 ran the
-sign-off command on both layouts in the working checkout with
+(the derivative's layout inputs are the same from `224b15e` on). Run r36
+ran the sign-off command on both layouts in the working checkout with
 `--record`:
 
 - `signoff/fleurance_msd_spares.toml` (release 1.5, modes func, shift
@@ -48,13 +37,11 @@ sign-off command on both layouts in the working checkout with
 - `signoff/fleurance_msd_x8.toml` (release 2.2): `SIGNOFF OPEN
   fleurance_msd_x8 (not signed off): 28 passed; open: mutants; not
   applicable: frozen, rebuilt, levels, faults, record`. The gate-level
-  runs pass, 24 of 24 items, seed 1 on the final netlist among them, and
-  the pending row for them is gone. The mutant bar (25 of 30 against 26,
-  the same six survivors as run r35) stands in `signoff/pending`, so the
-  derivative is not signed off. Its own checks passed: clock report,
-  scan shift through 8 chains of 10,811 flops, the four-state reset, the
-  core reset across FIFO pushes, the reset boundary, placement and
-  utilization.
+  runs pass, 24 of 24 items. The mutant bar (25 of 30 against 26) stands
+  in `signoff/pending`, so the derivative is not signed off. Its own
+  checks passed: clock report, scan shift through 8 chains of 10,811
+  flops, the four-state reset, the core reset across FIFO pushes, the
+  reset boundary, placement and utilization.
 
 Release 1.4 and 2.1 (commit `467cd9f`) are superseded by release 1.5 and
 2.2. Release 1.0 to 1.3 and release 2.0 are superseded too. Their build
@@ -133,7 +120,7 @@ names another.
 | outline | die area 5.75 to 5.83 mm2, 1.5:1 | 5.793 mm2, 1.494 | r36 | met |
 | synthesized cells | 210,000 or fewer | 94,802 synthesized; 129,915 placed, by the sign-off command's counts (recorded, not bounded) | r36 | met |
 | coverage, lines / branches | 90% / 90% | 99.32% / 98.84% | r36 | met |
-| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 24 of 24, seed 1 on the final netlist among them | r36 | met |
+| testbench, RTL / gate level | every run passes | 12 of 12 runs on the RTL (18 items); gate level 24 of 24 | r36 | met |
 | mutants, all modules / control | 85% / 70% | 25 of 30 / 19 of 20 | r36 | **open, pending row** |
 | LVS, DRC, IR drop, equivalence, rtl check, routing, antennas | pass | pass (DRC 0 violations, IR drop 0.039% *est.*) | r36 | met |
 | power on the workload | recorded | 177.2 mW *est.* (SRAMs 54.6 mW, clock network 28.9 mW) | r36 | recorded |
@@ -149,9 +136,11 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
   change nothing that the interface defines (runs r25, r35 and r36); the
   sign-off command's proof runs under a fixed CPU limit that the
   configuration's patience does not raise (run r25).
-- With the words applied at the reset gains, decisions stay right after
-  runs of up to 28 equal symbols; longer runs must be randomized in the
-  data (interface, section 2; run r34).
+- Runs of equal symbols can leave wrong decisions after them, at a rate
+  that grows with the run's length. At the reset gains they follow 0.02%
+  of runs of 8, 0.09% of runs of 16, 1.5% of runs of 28 and 42% of runs
+  of 64, against 0.01% of stretches of random data alone (interface,
+  section 2; run r37).
 - The timing loop pulls in from any start phase within 1,000 symbols
   only from an envelope of 1,400 on; below it, from a phase near half a
   symbol, it takes thousands of symbols, and at 725 to 775 it can go on
@@ -175,10 +164,11 @@ layout is [doc/x8/layout.png](doc/x8/layout.png).
   registers, which it does not trace, may take a changing enable or
   address in the cycle after the reset acts, into an address that the
   reset has made unused (specification, section 10).
-- Release 1.5's setup slack at ss is +0.041 ns (release 1.4: +0.453),
-  on paths from the interpolator's phase to the correlator's products;
-  it fell when G3's gate moved 200 um west with the shorter trunk reach
-  (run r36). The flow's own timing read -0.178 ns on the same layout.
+- Release 1.5's setup slack at ss is +0.041 ns, on paths from the
+  interpolator's phase to the correlator's products, with G3's gate held
+  to the trunk reach of 1,200 um (run r36). The flow's own timing read
+  -0.178 ns on the same layout. What brings these paths this close was
+  not taken apart.
 - The flow's extraction reads a long clock trunk's slew lower than the
   sign-off command's (0.738 against 0.831 ns at G3's gate, run r36), so
   the flow's repairs do not see such a miss. Release 1.x's trunk reach of
@@ -246,8 +236,12 @@ top and `make spares-compare` compares their port models with those of
 the spare stage's start. `make measure-latency`, `measure-periods` and
 `measure-overlap` run the measurement tests behind the interface's
 figures (run r32). `make measure-pullin` and `measure-runs` run the
-tests of the timing loop's pull-in and of runs of equal symbols (run
-r34), which `tests/cases/loop_measurements.patch` adds to a copy of the
+tests of the timing loop's pull-in and of single runs of equal symbols
+(run r34), and `make measure-rate` the rate of wrong decisions after
+runs at random places (run r37, about 1,700 simulations, best with
+`MEASURE_JOBS` at the free cores); `make measure-rate-fails` shows the
+rate test and its table script refusing a broken case. These tests are
+added by `tests/cases/loop_measurements.patch` to a copy of the
 testbench, because the testbench is locked.
 
 ## Tools
