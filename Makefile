@@ -362,9 +362,11 @@ ci:
 # and its refusal of the broken resets run here for both levels, whose
 # reset and output units are shared; the structural check of the core
 # reset's boundary runs on each level's synthesized netlist, and the
-# power-up test of the west port's valid flag on each level's RTL.
-ci-release: function lanes-check fifo-reset fifo-reset-fails power-up power-up-fails place equivalence \
-            reset-domains reset-domains-fails early check-floorplan check-floorplan-fails ci-spares-eco
+# power-up test of the west port's valid flag on each level's RTL. The
+# run rate test's refusals run here too, on both levels' RTL.
+ci-release: function lanes-check fifo-reset fifo-reset-fails power-up power-up-fails measure-rate-fails \
+            place equivalence reset-domains reset-domains-fails early check-floorplan check-floorplan-fails \
+            ci-spares-eco
 
 # The derivative: function checks, the west port's power-up test, flow
 # through placement, equivalence, the core reset's boundary, its early

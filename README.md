@@ -202,7 +202,9 @@ with the testbench, the elaboration check of the lane counts, the unit
 test of the core reset across FIFO pushes and its refusal of two broken
 resets (`make fifo-reset fifo-reset-fails`), the power-up test of the
 west port's valid flag from unknown start values and its refusal of a
-flag on the core reset alone (`make power-up power-up-fails`), the flow
+flag on the core reset alone (`make power-up power-up-fails`), the run
+rate test's refusal of a case that drops symbols and its table script's
+refusal of a cut log (`make measure-rate-fails`), the flow
 from synthesis through placement, equivalence of the placed netlist
 with the RTL, the structural check of the core reset's boundary on the
 synthesized netlist and its refusal of two broken ones (`make
@@ -239,8 +241,7 @@ figures (run r32). `make measure-pullin` and `measure-runs` run the
 tests of the timing loop's pull-in and of single runs of equal symbols
 (run r34), and `make measure-rate` the rate of wrong decisions after
 runs at random places (run r37, about 1,700 simulations, best with
-`MEASURE_JOBS` at the free cores); `make measure-rate-fails` shows the
-rate test and its table script refusing a broken case. These tests are
+`MEASURE_JOBS` at the free cores). These tests are
 added by `tests/cases/loop_measurements.patch` to a copy of the
 testbench, because the testbench is locked.
 
